@@ -48,9 +48,10 @@ buffer word holds C, M, Y and K of column 2w in bytes 0 to 3 and of column
 The places below are the lower-left corners of the macros after
 orientation, in um from the core's south-west corner, for the core of
 1,782.72 x 1,171.80 um (die 1,823 x 1,216 um). The lattice block sits flush
-with the core's north edge and the error buffer with its east edge, and the
-floorplan script derives the places from those edges. The kit's macros have every signal pin
-on their bottom edge in R0, so MX puts the pins on top. Each lattice pin
+with the core's north and west edges and the error buffer in its north-east
+corner, and the floorplan script derives the places from the core's edges.
+The kit's macros have every signal pin on their bottom edge in R0, so MX
+puts the pins on top. Each lattice pin
 channel (70 um) is faced by the two rows beside it.
 
 =============  ===================================  ======  ======  ======  ============
@@ -64,10 +65,10 @@ lattice_b2_lo  u_lattice_banks/lattice_b2_lo/macro  0.00    527.78  R0      chan
 lattice_b3_lo  u_lattice_banks/lattice_b3_lo/macro  426.64  527.78  R0      channel 2
 lattice_b2_hi  u_lattice_banks/lattice_b2_hi/macro  0.00    266.44  MX      channel 2
 lattice_b3_hi  u_lattice_banks/lattice_b3_hi/macro  426.64  266.44  MX      channel 2
-error_buffer   u_error_buffer/error_buffer/macro    998.24  0.00    MX      north, lanes
+error_buffer   u_error_buffer/error_buffer/macro    998.24  835.34  R0      south, lanes
 =============  ===================================  ======  ======  ======  ============
 
-Channel 1 lies at y 848.62 to 980.46 and channel 2 at y 395.94 to 527.78.
+Channel 1 lies at y 910.46 to 980.46 and channel 2 at y 457.78 to 527.78.
 The macros are 10 um apart in x. Halos are 10 um at the sides and none
 along a pin channel. The places are snapped to the manufacturing grid by
 the floorplan script, which reports any shift.

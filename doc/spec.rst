@@ -533,48 +533,59 @@ core that the row grid (0.48 x 3.78 um) snaps to 1,782.72 x 1,171.80 um:
    free core       2,088,991 - 901,706  = 1,187,285 um2
    utilization     668,528 / 1,187,285  = 56.3%
 
-The lattice block (843.3 x 905.4 um) and the south-west band (195 um) fit
-the core's height, and the error buffer ends at x 1,684.5 inside its width.
+The lattice block (843.3 x 905.4 um) and the south-west band (266 um) fill
+the core's height, and the error buffer (784.5 um) fits beside the lattice
+block with a 155 um gap.
 
 6.2 Regions
 -----------
 
 The floorplan follows the data from west to east. Coordinates are in um in
 the core, with the origin at its south-west corner. The lattice block sits
-flush with the core's north edge and the error buffer with its east edge,
-as in the plan, because a strip of cells beyond a macro has to reach the
-rest of the block across the macro, where only Metal5 is free (run r04's
-global route put 89% of its overflow over the macros).
+flush with the core's north and west edges and the error buffer in its
+north-east corner, so that every region of cells reaches every other one
+without crossing a macro, where only Metal5 is free. The regions are listed
+below.
 
-===============  ====================================  =======================================================
-Region           Place                                 Contents
-===============  ====================================  =======================================================
-Lattice block    x 0 to 843.3, y 266.4 to 1,171.8      four rows of two macros 10 um apart, two 70 um channels
-Pin channels     inside the lattice block              lo/hi select, capture flops, address and data fan-out
-South-west band  x 0 to 853, y 0 to 256.8              ingress, input curves, lattice address, output curves
-Error buffer     x 998.2 to 1,782.7, y 0 to 336.5      pins face north onto the lanes
-East region      x 853 to 1,782.7, y 356.5 to 1,171.8  rotation and multipliers, matrix, lanes, egress, ring
-===============  ====================================  =======================================================
+===============  ======================================  =======================================================
+Region           Place                                   Contents
+===============  ======================================  =======================================================
+Lattice block    x 0 to 843.3, y 266.4 to 1,171.8        four rows of two macros 10 um apart, two 70 um channels
+Pin channels     inside the lattice block                lo/hi select, capture flops, address and data fan-out
+South-west band  x 0 to 853.3, y 0 to 256.8              ingress, input curves, output curves, registers
+Error buffer     x 998.2 to 1,782.7, y 835.3 to 1,171.8  R0, pins face south onto the lanes
+East region      x 853.3 to 1,782.7, y 0 to 1,171.8      rotation and multipliers, matrix, lanes, egress, ring
+===============  ======================================  =======================================================
 
 The lattice rows from north to south are b0/b1 lo (R0, pins down),
 channel 1, b0/b1 hi (MX, pins up), b2/b3 lo (R0, pins down), channel 2 and
 b2/b3 hi (MX, pins up). Two macros and their gap are 843.28 um wide, and
-four rows with two channels are 905.36 um tall. Each region's starting
-density must stay at 65% or less while the whole stays at 56%. The placer
-is given no fences, and the floorplan script reports each region's density
-after global placement. Macro halos are set by the floorplan script: 10 um at
-the sides and none along a pin channel, because the platform's default of
-40 um would fill a 70 um channel.
+four rows with two channels are 905.36 um tall. Channel 1 opens into the
+gap between the lattice block and the error buffer, where the ring pins
+and the ring node sit, and channel 2 opens into the east region. Each
+region's starting density must stay at 65% or less while the whole stays
+at 56%. The placer is given no fences, and the floorplan script reports
+each region's density after global placement. Macro halos are set by the
+floorplan script: 10 um at the sides and none along a pin edge, because
+the platform's default of 40 um would fill a 70 um channel.
+
+An earlier floorplan put the error buffer in the south-east corner. The
+south-west band then reached the rest of the block only through the 145 um
+gap between the two macros, and the lattice rows were crossed by nets that
+could not pass round them. Its global route overflowed by 11,680 (run r07),
+and the present one routes globally with no overflow (run r09).
 
 6.3 Pins
 --------
+
+The ports sit on the edges below.
 
 =========================  =====  ===============
 Interface                  Edge   Span (core)
 =========================  =====  ===============
 Pixel ingress ``rgb_``     west   y 20 to 190
 Dot egress ``dot_``        east   y 420 to 620
-Register ring ``ring_``    north  x 1,000 to 1,600
+Register ring ``ring_``    north  x 865 to 985
 Clock, reset, scan         south  x 100 to 850
 =========================  =====  ===============
 

@@ -104,9 +104,28 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL  = flow/global_connect.tcl
 export POST_RESIZE_TCL        = flow/global_connect.tcl
 
+# Repair aims past zero, so that extraction and the other corners keep
+# some slack.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.05
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the leaves, and the buffer distance
+# sets the trunk's repeaters.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/cts_post.tcl
+
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1
 
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -36,6 +36,7 @@ set lattice_row     191.34
 set lattice_channel 70.00
 set lattice_column  426.64
 set buffer_width    784.48
+set buffer_height   336.46
 
 set row_a [expr {$north - $lattice_row}]
 set row_b [expr {$row_a - $lattice_channel - $lattice_row}]
@@ -51,7 +52,7 @@ set macro_places [list \
     lattice_b3_lo RM_IHPSG13_1P_512x32_c2_bm_bist  $lattice_column $row_c R0 \
     lattice_b2_hi RM_IHPSG13_1P_512x32_c2_bm_bist  0.00            $row_d MX \
     lattice_b3_hi RM_IHPSG13_1P_512x32_c2_bm_bist  $lattice_column $row_d MX \
-    error_buffer  RM_IHPSG13_1P_1024x64_c2_bm_bist [expr {$east - $buffer_width}] 0.00 MX]
+    error_buffer  RM_IHPSG13_1P_1024x64_c2_bm_bist [expr {$east - $buffer_width}] [expr {$north - $buffer_height}] R0]
 
 if {[llength $block_macros] != [expr {[llength $macro_places] / 5}]} {
     utl::error FLW 901 "Found [llength $block_macros] macros, the floorplan places [expr {[llength $macro_places] / 5}]."

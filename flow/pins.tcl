@@ -12,7 +12,7 @@
 set pin_groups {
     west    20  190 {rgb_data* rgb_valid rgb_sol rgb_eol rgb_sop rgb_ready}
     east   420  620 {dot_data* dot_valid dot_sol dot_eol dot_sop dot_ready}
-    north 1000 1600 {ring_in_data* ring_in_valid ring_clk ring_rst_n ring_out_valid ring_out_data*}
+    north  865  985 {ring_in_data* ring_in_valid ring_clk ring_rst_n ring_out_valid ring_out_data*}
     south  100  850 {scan_in* scan_out* scan_mode scan_en rst_n clk}
 }
 

@@ -91,7 +91,7 @@ set buffer_height   336.46
 set pin_spans {
     rgb_*  west   20  190
     dot_*  east   420  620
-    ring_* north 1000 1600
+    ring_* north  865  985
     clk    south  100  850
     rst_n  south  100  850
     scan_* south  100  850
@@ -165,7 +165,7 @@ set planned_macros [list \
     lattice_b3_lo $lattice_column $row_c R0 \
     lattice_b2_hi 0.00            $row_d MX \
     lattice_b3_hi $lattice_column $row_d MX \
-    error_buffer  [expr {$east - $buffer_width}] 0.00 MX]
+    error_buffer  [expr {$east - $buffer_width}] [expr {$north - $buffer_height}] R0]
 
 foreach {name x_um y_um orient} $planned_macros {
     set matches {}
@@ -315,7 +315,7 @@ set regions [list \
     pin_channel_1   0             [expr {$row_b + $lattice_row}]      $lattice_width $row_a \
     pin_channel_2   0             [expr {$row_d + $lattice_row}]      $lattice_width $row_c \
     south_west_band 0             0                                   $lattice_east  [expr {$row_d - 9.6}] \
-    east_region     $lattice_east [expr {$buffer_height + 20.0}]      $east          $north]
+    east_region     $lattice_east 0                                   $east          $north]
 set disjoint_regions {lattice_block south_west_band east_region}
 
 foreach {name rx1 ry1 rx2 ry2} $regions {
