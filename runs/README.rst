@@ -25,6 +25,7 @@ r05    8078954  placement            -0.006    -0.009    +0.005     not run   no
 r06    47c91fa  placement            -0.046    -0.120    +0.007     17,582    none     805,173
 r07    47c91fa  global route of r06  none      none      none       11,680    none     805,173
 r08    e2449ca  placement, passage   -0.027    -0.064    +0.013     11,014    none     804,837
+r09    9e171fe  placement            -0.052    -0.158    +0.003     0         none     802,273
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
