@@ -8,14 +8,15 @@ PYTHON      ?= python3
 MATRIX_SIZE ?= 4
 FLOW        := $(MAKE) -f flow/Makefile
 
-.PHONY: test cases check-model function ci-place early check-floorplan \
-        check-withdrawn reset-x synth floorplan place signoff clean
+.PHONY: test cases check-model function ci-place early check-floorplan check-sources \
+        check-withdrawn reset-x synth floorplan place cts route finish signoff own-checks \
+        scan-shift scan-shift-broken final-floorplan clock-skew clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: check-model cases function ci-place early check-floorplan check-withdrawn reset-x
+test: check-model cases function ci-place early check-floorplan check-sources check-withdrawn reset-x
 
 check-model:
 	$(PYTHON) model/check_model.py
@@ -38,6 +39,9 @@ early:
 check-floorplan:
 	$(FLOW) check-floorplan
 
+check-sources:
+	$(FLOW) check-sources
+
 check-withdrawn:
 	$(FLOW) check-withdrawn
 
@@ -48,15 +52,44 @@ reset-x:
 # Physical flow
 # ------------------------------------------------------------------------------
 
-synth floorplan place:
+synth floorplan place cts route finish:
 	$(FLOW) $@
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# Rebuilds the block to GDS, runs every check of the command in both
+# modes, then the project's own scripts. Every step runs even after a
+# failure, and the target fails if any of them did.
+RESULTS := build/flow/results/ihp-sg13g2/htp/base
+REPORTS := build/flow/reports/ihp-sg13g2/htp/base
+
 signoff:
-	$(SIGNOFF) run $(CONFIG)
+	$(FLOW) finish
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift scan-shift-broken reset-x check-withdrawn final-floorplan clock-skew
+
+scan-shift:
+	tb/run_scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+
+# One chain is cut in a copy of the netlist, and the simulation must fail.
+scan-shift-broken:
+	@if tb/run_scan_shift.sh --break $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt; then \
+	    echo "FAIL scan-shift-broken: a cut chain passed"; exit 1; \
+	else \
+	    echo "PASS scan-shift-broken: the cut chain was caught"; \
+	fi
+
+final-floorplan:
+	FLOORPLAN_ODB=$(RESULTS)/6_final.odb REQUIRE_CHAINS=1 $(FLOW) check-floorplan
+
+clock-skew:
+	$(FLOW) clock-skew
 
 clean:
 	rm -rf build/*

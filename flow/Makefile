@@ -24,8 +24,8 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 export FLOW_VARIANT WORK_HOME NUM_CORES
 
-.PHONY: kit synth floorplan place ci-place check-sdc check-layout check-floorplan \
-        check-withdrawn print-placed-db place-report image route-estimate clean-flow
+.PHONY: kit synth floorplan place scan cts route finish ci-place check-sdc check-layout check-floorplan \
+        check-withdrawn print-placed-db place-report image route-estimate ir-sources check-sources clock-skew clean-flow
 
 # ----------------------------------------------------------------------------
 # Kit view
@@ -56,6 +56,26 @@ place: synth
 
 place-report:
 	$(OPENROAD) flow/place_report.tcl > $(REPORTS)/place_summary.txt
+
+# Chains are stitched on the repaired placement, which the clock tree step
+# then reads in place of the stock 3_place.odb.
+scan: place
+	$(MAKE) --no-print-directory -f flow/Makefile $(RESULTS)/3_7_place_scan.odb
+
+$(RESULTS)/3_7_place_scan.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/scan_stitch.tcl
+	SCAN_IN_ODB=$< SCAN_OUT_ODB=$@ SCAN_REPORT=$(REPORTS)/scan_chains.txt \
+	    $(OPENROAD) flow/scan_stitch.tcl > $(LOGS)/3_7_place_scan.log 2>&1 || \
+	    { tail -20 $(LOGS)/3_7_place_scan.log; exit 1; }
+	cp $@ $(RESULTS)/3_place.odb
+
+cts: scan
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # Global placement, then the checks that must hold at every landing.
 ci-place: synth
@@ -108,6 +128,22 @@ image:
 	PICTURE_ODB=$(RESULTS)/3_6_place_repair_timing.odb PICTURE_CELLS=$(RESULTS)/3_place_cells.txt \
 	    $(OPENROAD) flow/dump_cells.tcl
 	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/3_place_cells.txt $(WORK_HOME)/htp_placed.png
+
+# Feed points follow the grid of the floorplan. CI writes them again and
+# compares them with the committed file.
+ir-sources:
+	$(OPENROAD) scripts/ir_sources.tcl
+
+check-sources:
+	@mkdir -p $(WORK_HOME)/ir
+	@IR_SOURCES=$(WORK_HOME)/ir/htp.sources.toml $(OPENROAD) scripts/ir_sources.tcl > $(LOGS)/ir_sources.log 2>&1 || \
+	    { echo "FAIL sources: generator failed, see $(LOGS)/ir_sources.log"; exit 1; }
+	@diff signoff/htp.sources.toml $(WORK_HOME)/ir/htp.sources.toml > /dev/null || \
+	    { echo "FAIL sources: signoff/htp.sources.toml differs from the floorplan's grid"; exit 1; }
+	@echo "PASS sources: feed points match the floorplan's grid"
+
+clock-skew:
+	scripts/clock_report.sh
 
 route-estimate:
 	$(OPENROAD) flow/route_estimate.tcl > $(REPORTS)/route_estimate.txt

@@ -115,9 +115,18 @@ export HOLD_SLACK_MARGIN  = 0.05
 
 # The kit's fanout limit of 8 binds the leaves, and the buffer distance
 # sets the trunk's repeaters.
+# CTS_ARGS replaces the stock arguments, so the cluster size, diameter and
+# buffer distance are given again. The tree's nets get no non-default rule:
+# with one, global route overflowed in the pin channels and had to take the
+# rule off net by net (run r10).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_post.tcl
 

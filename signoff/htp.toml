@@ -2,7 +2,7 @@
 # htp.toml : sign-off configuration of the HTP block
 # ------------------------------------------------------------------------------
 
-include  = "signoff/htp.limits.toml"
+include  = ["signoff/htp.limits.toml", "signoff/htp.sources.toml"]
 design   = "design.json"
 patience = 3
 
