@@ -611,3 +611,26 @@ pipeline stage by its valid bit. Every flop is scanned in eight chains
 stitched by placement: chains 0 to 6 on ``clk`` and chain 7 on
 ``ring_clk``. No chain crosses a domain, and none ends on a synchronizer's
 first stage.
+
+The chains are stitched on the repaired placement, before the clock tree
+is built. The ``clk`` registers are cut into seven strips of equal count
+from west to east, chain 0 nearest the scan ports, and chain 7 takes every
+``ring_clk`` register. Each chain climbs north through the west half of its
+strip in rows and returns south through the east half, so that it starts
+and ends near the south edge. The lengths are listed below.
+
+=======  ============  =========
+Chain    Clock         Registers
+=======  ============  =========
+0 to 3   ``clk``       820
+4 to 6   ``clk``       819
+7        ``ring_clk``  482
+=======  ============  =========
+
+``scan_in[i]`` drives the scan data input of its chain's first register,
+and the last register drives ``scan_out[i]`` through a buffer placed beside
+it. ``scan_en`` reaches the scan enables through a tree of its own for each
+chain, with at most 8 loads a buffer. A shift passes from ``scan_in[i]`` to
+``scan_out[i]`` in exactly as many ``clk`` or ``ring_clk`` edges as the chain
+has registers, with no inversion. The clock tree is built without
+non-default rules, and every register and macro clock pin hangs on it.

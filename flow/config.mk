@@ -101,7 +101,7 @@ export MAX_ROUTING_LAYER = Metal5
 export GPL_TIMING_DRIVEN      = 0
 export PLACE_DENSITY_LB_ADDON = 0.10
 
-export POST_GLOBAL_PLACE_TCL  = flow/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/global_place_post.tcl
 export POST_RESIZE_TCL        = flow/global_connect.tcl
 
 # Repair aims past zero, so that extraction and the other corners keep

@@ -26,6 +26,8 @@ r06    47c91fa  placement            -0.046    -0.120    +0.007     17,582    no
 r07    47c91fa  global route of r06  none      none      none       11,680    none     805,173
 r08    e2449ca  placement, passage   -0.027    -0.064    +0.013     11,014    none     804,837
 r09    9e171fe  placement            -0.052    -0.158    +0.003     0         none     802,273
+r10    9e171fe  global route, tree   +0.059    none      +0.050     stopped   none     not read
+r11    9db20b9  global route, scan   +0.051    none      +0.050     2,014     none     not read
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
