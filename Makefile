@@ -10,7 +10,7 @@ FLOW        := $(MAKE) -f flow/Makefile
 
 .PHONY: test cases check-model function ci-place early check-floorplan check-sources \
         check-withdrawn reset-x synth floorplan place cts route finish signoff own-checks \
-        scan-shift scan-shift-broken final-floorplan clock-skew clean
+        scan-shift scan-shift-broken final-floorplan clock-skew views clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -52,7 +52,7 @@ reset-x:
 # Physical flow
 # ------------------------------------------------------------------------------
 
-synth floorplan place cts route finish:
+synth floorplan place cts route finish views:
 	$(FLOW) $@
 
 # ------------------------------------------------------------------------------
@@ -68,6 +68,7 @@ REPORTS := build/flow/reports/ihp-sg13g2/htp/base
 signoff:
 	$(FLOW) finish
 	status=0; \
+	$(FLOW) views || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

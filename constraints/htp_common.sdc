@@ -25,7 +25,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Port drive and load
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The chip's views leave the inputs undriven (ideal_input_drive), because
+# write_timing_model would add the driving cell's delay to every input arc.
+if {![info exists ::ideal_input_drive] || !$::ideal_input_drive} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------

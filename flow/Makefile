@@ -25,7 +25,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export FLOW_VARIANT WORK_HOME NUM_CORES
 
 .PHONY: kit synth floorplan place scan cts route finish ci-place check-sdc check-layout check-floorplan \
-        check-withdrawn print-placed-db place-report image route-estimate ir-sources check-sources clock-skew clean-flow
+        check-withdrawn print-placed-db place-report image route-estimate ir-sources check-sources clock-skew views clean-flow
 
 # ----------------------------------------------------------------------------
 # Kit view
@@ -144,6 +144,20 @@ check-sources:
 
 clock-skew:
 	scripts/clock_report.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session a corner, so that no corner's Liberty leaks into another's.
+views:
+	@mkdir -p $(LOGS)
+	@for corner in slow typ fast; do \
+	    log=$(LOGS)/views_$$corner.log; \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL) views' $$log || echo "FAIL views: $$corner gave no verdict, see $$log"; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 
 route-estimate:
 	$(OPENROAD) flow/route_estimate.tcl > $(REPORTS)/route_estimate.txt

@@ -136,5 +136,11 @@ export POST_CTS_TCL           = flow/cts_post.tcl
 
 export SKIP_REPORT_METRICS = 1
 
+# Detailed routing stops after its first passes and the routed database
+# keeps its violations. At the present cell density it left 20,338
+# violations after two passes, 88% of them on Metal2, and took about 25
+# minutes a pass (run r12), so a full run would not end in a working day.
+export DETAILED_ROUTE_END_ITERATION = 2
+
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------------
+# views.tcl : block views for chip integration, one corner
+# ----------------------------------------------------------------------------
+#
+# Usage: VIEW_CORNER=slow openroad -no_init -exit flow/views.tcl
+#
+# Run from the repository root, once for each of slow, typ and fast.
+# VIEW_ODB names another database and VIEW_DIR another output folder.
+
+proc fail {text} {
+    puts "FAIL views: $text"
+    exit 1
+}
+
+proc environment {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set work_home [environment WORK_HOME build/flow]
+set variant   [environment FLOW_VARIANT base]
+set results   $work_home/results/ihp-sg13g2/htp/$variant
+
+set corner   [environment VIEW_CORNER ""]
+set odb      [environment VIEW_ODB $results/6_final.odb]
+set view_dir [environment VIEW_DIR $results/views]
+set sdc      constraints/htp_func.sdc
+
+# Liberty names of each corner, standard cells then SRAMs. The SRAM kit
+# has no -40 C view, so the fast corner takes its -55 C one.
+array set cell_view {
+    slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
+    fast  fast_1p32V_m40C
+}
+array set sram_view {
+    slow  slow_1p08V_125C
+    typ   typ_1p20V_25C
+    fast  fast_1p32V_m55C
+}
+if {![info exists cell_view($corner)]} {
+    fail "VIEW_CORNER is '$corner', expected slow, typ or fast"
+}
+
+foreach name {PDK_ROOT FLOW_HOME} {
+    if {![info exists ::env($name)]} {
+        fail "$name is not set"
+    }
+}
+
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram_dir build/kit/sg13g2_sram/lib
+
+set libraries [list $cell_dir/sg13g2_stdcell_$cell_view($corner).lib]
+foreach shape {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
+    lappend libraries $sram_dir/${shape}_$sram_view($corner).lib
+}
+
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+foreach file [concat [list $odb $sdc $rcx_rules] $libraries] {
+    if {![file exists $file]} {
+        fail "$file is missing"
+    }
+}
+file mkdir $view_dir
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+
+foreach library $libraries {
+    read_liberty $library
+}
+read_db $odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# VIEW_PARASITICS=estimate accepts a database that is not routed yet. Its
+# views are for trial only and carry no extracted wire.
+set parasitics [environment VIEW_PARASITICS extract]
+if {$parasitics ni {extract estimate}} {
+    fail "VIEW_PARASITICS is '$parasitics', expected extract or estimate"
+}
+
+set unrouted 0
+set guided   0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+    if {!$guided && [llength [$net getGuides]] > 0} {
+        set guided 1
+    }
+}
+
+# The rules hold one process corner, so the extracted network serves every
+# Liberty corner. The timer reads it through a SPEF.
+set spef $view_dir/htp_$corner.spef
+if {$parasitics eq "extract"} {
+    if {$unrouted > 0} {
+        fail "$unrouted signal nets of $odb have no routed wire"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    read_spef $spef
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    if {$guided} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+    puts "NOTE views: parasitics estimated, $unrouted nets unrouted"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Port delays take their reference pins from the built tree. The inputs
+# stay undriven, because write_timing_model would add the driving cell's
+# delay to every input arc.
+set ::clock_tree_built  1
+set ::ideal_input_drive 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set written_sdc $view_dir/htp_$corner.sdc
+write_sdc -no_timestamp $written_sdc
+set text [open $written_sdc]
+set constraints [read $text]
+close $text
+file delete $written_sdc
+if {[string first set_driving_cell $constraints] >= 0} {
+    fail "$sdc still drives the inputs with a cell"
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name htp_$corner -cell_name htp $view_dir/htp_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Abstract, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+# Views without a corner are written by the slow session.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/htp.lef
+
+    # Fill and other cells without a signal pin are left out. Antenna
+    # diodes stay, so that the netlist matches the parasitics.
+    set physical_only {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signal_pins
+            }
+        }
+        if {$signal_pins == 0} {
+            dict set physical_only [$master getName] 1
+        }
+    }
+    write_verilog -remove_cells [dict keys $physical_only] $view_dir/htp.v
+
+    if {$parasitics eq "extract"} {
+        file rename -force $spef $view_dir/htp.spef
+    } else {
+        file delete $view_dir/htp.spef
+    }
+}
+file delete $spef
+
+set wiring [expr {$parasitics eq "extract" ? "extracted" : "estimated"}]
+puts "PASS views: htp_$corner.lib from $odb, parasitics $wiring, in $view_dir"
