@@ -62,8 +62,10 @@ synth floorplan place cts route finish views:
 # Rebuilds the block to GDS, runs every check of the command in both
 # modes, then the project's own scripts. Every step runs even after a
 # failure, and the target fails if any of them did.
-RESULTS := build/flow/results/ihp-sg13g2/htp/base
-REPORTS := build/flow/reports/ihp-sg13g2/htp/base
+WORK_HOME ?= build/flow
+RESULTS   := $(WORK_HOME)/results/ihp-sg13g2/htp/base
+REPORTS   := $(WORK_HOME)/reports/ihp-sg13g2/htp/base
+export WORK_HOME
 
 signoff:
 	$(FLOW) finish

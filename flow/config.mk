@@ -136,11 +136,15 @@ export POST_CTS_TCL           = flow/cts_post.tcl
 
 export SKIP_REPORT_METRICS = 1
 
-# Detailed routing stops after its first passes and the routed database
-# keeps its violations. At the present cell density it left 20,338
-# violations after two passes, 88% of them on Metal2, and took about 25
-# minutes a pass (run r12), so a full run would not end in a working day.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Detailed routing stops after its first pass (pass 0), and the routed
+# database keeps its violations. At the present cell density the router
+# left 20,338 violations after two passes, 88% of them on Metal2, at about
+# 25 minutes a pass (run r12), so a full run would not end in a working
+# day. Antenna repair after detailed routing is skipped for the same
+# reason, because each of its rounds routes again. Global route's antenna
+# repair stays on.
+export DETAILED_ROUTE_END_ITERATION = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -28,6 +28,7 @@ r08    e2449ca  placement, passage   -0.027    -0.064    +0.013     11,014    no
 r09    9e171fe  placement            -0.052    -0.158    +0.003     0         none     802,273
 r10    9e171fe  global route, tree   +0.059    none      +0.050     stopped   none     not read
 r11    9db20b9  global route, scan   +0.051    none      +0.050     2,014     none     not read
+r12    7b8d4dd  detailed route, 2/3  +0.066    -6.0      +0.050     0         18,900   not read
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).

@@ -6,10 +6,14 @@ include  = ["signoff/htp.limits.toml", "signoff/htp.sources.toml"]
 design   = "design.json"
 patience = 3
 
+# A run of the flow in another build folder is judged with -D work=FOLDER.
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/htp/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/htp/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/htp/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/htp/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/htp/base/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/htp/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
