@@ -154,28 +154,22 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delay and skew of each tree are to be filled in from the
-routed run named below, from the rows of all sinks in the reports of
-``make clock-skew``. The port budgets of section 6 count from the mean
-arrival at the registers.
-
-.. note::
-
-   Not measured yet. No routed run has been recorded, so every figure in
-   this table is open.
+The insertion delay and skew of each tree over all its register and macro
+clock pins, from ``make clock-skew`` on the routed database of run r14
+(extracted parasitics, derates removed), are listed below. The port
+budgets of section 6 count from the mean arrival at the registers. The
+typical and fast corners were not read in run r14.
 
 ============  ======  ==========  ==========  ==========
 Clock         Corner  Min (ns)    Max (ns)    Skew (ns)
 ============  ======  ==========  ==========  ==========
-``clk``       slow    open        open        open
-``clk``       typ     open        open        open
-``clk``       fast    open        open        open
-``ring_clk``  slow    open        open        open
-``ring_clk``  typ     open        open        open
-``ring_clk``  fast    open        open        open
+``clk``       slow    1.949       2.647       0.698
+``ring_clk``  slow    0.905       1.072       0.167
 ============  ======  ==========  ==========  ==========
 
-Source run: open (run name and commit from the run table).
+The ``clk`` macro clock pins arrive between 2.101 and 2.480 ns at the slow
+corner. Run r14 routed with one detailed pass and still has routing
+violations, so these figures can move.
 
 6. Port timing
 ==============

@@ -8,11 +8,12 @@ HTP runs
 
 Every run that decided something is listed below with a record of its own,
 failed ones too. Slacks are at the slow corner (setup) and the fast corner
-(hold), with placement parasitics, ideal clocks, scan flops, 5% derates and
-the specification's uncertainty, after the flow's timing repair. Overflow
+(hold), with 5% derates and the specification's uncertainty, after the
+flow's timing repair: with placement parasitics and ideal clocks up to run
+r09, with the tree and global-route parasitics in runs r10 to r12, and
+extracted by sign-off in run r14. Overflow
 is the global route of the placed design. Area is the placed standard-cell
-area, buffers and repair included. No run has reached detailed routing, so
-no DRC count exists yet.
+area, buffers and repair included. The DRC column gives the router's violations.
 
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 Run    Commit   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)
@@ -28,7 +29,9 @@ r08    e2449ca  placement, passage   -0.027    -0.064    +0.013     11,014    no
 r09    9e171fe  placement            -0.052    -0.158    +0.003     0         none     802,273
 r10    9e171fe  global route, tree   +0.059    none      +0.050     stopped   none     not read
 r11    9db20b9  global route, scan   +0.051    none      +0.050     2,014     none     not read
-r12    7b8d4dd  detailed route, 2/3  +0.066    -6.0      +0.050     0         18,900   not read
+r12    7b8d4dd  detailed route, 2/3  +0.066    0.000     +0.050     0         18,900   not read
+r13    42982be  detailed route, 3     none      none      none       0         18,633   not read
+r14    6e1dffb  GDS and sign-off     -3.059    -243.2    -0.020     0         16,158   not read
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).

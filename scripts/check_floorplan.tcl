@@ -72,6 +72,7 @@ set target_utilization 56.0
 set utilization_margin 1.0
 set target_aspect      1.5
 set max_region_density 65.0
+set final [expr {[info exists ::env(REQUIRE_CHAINS)] && $::env(REQUIRE_CHAINS)}]
 set side_halo_um       10.0
 set place_tolerance_um 0.005
 set signal_layers      {Metal2 Metal3 Metal4 Metal5}
@@ -285,7 +286,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || ![$inst isPlaced]} {
         continue
     }
-    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+    if {[regexp {^(input|output)\d+$} [$inst getName]] || [string match sg13g2_fill_* [$master getName]]} {
         continue
     }
     lappend cells [list [box_list [$inst getBBox]] [synthesized_area $inst]]
@@ -299,11 +300,18 @@ foreach cell $cells {
 set rest_used $all_used
 set rest_free [expr {[overlap [box_list $core] [box_list $core]] - [covered [box_list $core] $macro_boxes]}]
 
+# The limit holds for the starting density after global placement. On a
+# routed database (REQUIRE_CHAINS=1) the densities are printed as figures,
+# because the tree, repair and hold buffers have been added since.
 proc density_item {name used free} {
-    upvar #0 max_region_density limit dbu dbu
+    upvar #0 max_region_density limit dbu dbu final final
     set density [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]
-    item [expr {$density <= $limit ? "PASS" : "MISS"}] density_$name \
-        [format "%.1f%% (%.0f um2 of cells in %.0f um2 free; limit %.0f%%)" $density [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] $limit]
+    set text [format "%.1f%% (%.0f um2 of cells in %.0f um2 free; limit %.0f%%)" $density [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] $limit]
+    if {$final} {
+        item INFO density_$name "$text, final, not judged"
+    } else {
+        item [expr {$density <= $limit ? "PASS" : "MISS"}] density_$name $text
+    }
 }
 
 # Regions in um of the core. The channels lie inside the lattice block, and
@@ -508,28 +516,39 @@ proc clock_port {iterm} {
     return ""
 }
 
-# the scan flop whose scan input a net feeds, through buffers
+# the scan flop whose scan input a net feeds, or the port it reaches,
+# searched through buffers breadth first
 proc next_in_chain {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set after "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
+    set front [list $net]
+    set port {}
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+        set after {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    return [list flop [$iterm getInst]]
+                }
+                if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                    continue
+                }
+                foreach other [[$iterm getInst] getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        lappend after [$other getNet]
+                    }
+                }
             }
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                return [list flop [$iterm getInst]]
-            }
-            set output [lindex [lmap other [[$iterm getInst] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
-            if {$output ne ""} {
-                set after [$output getNet]
+            foreach bterm [$net getBTerms] {
+                if {$port eq {}} {
+                    set port [list port [$bterm getName]]
+                }
             }
         }
-        foreach bterm [$net getBTerms] {
-            return [list port [$bterm getName]]
-        }
-        set net $after
+        set front $after
     }
-    return {}
+    return $port
 }
 
 set stitched 0
@@ -553,6 +572,11 @@ if {$stitched == 0} {
         set length 0
         while {[lindex $step 0] eq "flop"} {
             set flop [lindex $step 1]
+            if {[info exists visited($flop)]} {
+                lappend chain_faults "chain $chain loops back to [$flop getName]"
+                break
+            }
+            set visited($flop) 1
             incr length
             if {[clock_port [$flop findITerm CLK]] ne $clock} {
                 lappend chain_faults "chain $chain holds [$flop getName] of another clock"

@@ -66,14 +66,16 @@ reason = "in scan mode the ports drive the resets directly and the tester holds 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_bridge*request_write_gray*", "u_ring_bridge*request_read_gray*",
-          "u_ring_bridge*response_write_gray*", "u_ring_bridge*response_read_gray*"]
-reason = "Gray-coded FIFO pointers change one bit a push or pop; a clear moves them only while the clear handshake closes the other side"
+          "u_ring_bridge*response_write_gray*", "u_ring_bridge*response_read_gray*",
+          "u_ring_bridge*request_write_binary[3]*", "u_ring_bridge*request_read_binary[3]*",
+          "u_ring_bridge*response_write_binary[3]*", "u_ring_bridge*response_read_binary[3]*"]
+reason = "Gray-coded FIFO pointers change one bit a push or pop; a clear moves them only while the clear handshake closes the other side. A Gray pointer's top bit equals the binary pointer's top bit, and synthesis keeps one register for both under the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_bridge*pixel_clear_request*", "u_ring_bridge*pixel_clear_ack*",
-          "u_ring_bridge*ring_clear_request*", "u_ring_bridge*ring_clear_ack*"]
-reason = "levels of the clear handshake, each held until the other side has answered"
+          "u_ring_bridge*ring_crossing_clear*", "u_ring_bridge*ring_clear_ack*"]
+reason = "levels of the clear handshake, each held until the other side has answered. The ring side's request register carries the name of its output port ring_crossing_clear in the netlist"
 
 [[crossing]]
 scheme = "synchroniser"
