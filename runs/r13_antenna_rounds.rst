@@ -24,3 +24,9 @@ violations at 80% of that pass), so every round costs as much as the
 first route. The run was stopped there. The flow now ends detailed
 routing after pass 0 and skips the antenna rounds after it (run r14);
 global route's antenna repair stays.
+
+Beside it, run r12's tree database was routed globally with the heavier
+layer adjustments that leave Metal2 and Metal3 freer for the detailed
+router (0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5, set before global
+route only). Global route then failed with 397 overflow (Metal5 181,
+Metal3 113, Metal2 72, Metal4 31), so the adjustments were not adopted.
