@@ -270,8 +270,15 @@ set chain 0
 foreach entry $chains {
     lassign $entry clock order
 
-    # Scan input to the first register, then Q to SCD down the chain
-    set link [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Scan input through a buffer at the port, then Q to SCD down the chain
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set link    [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer  [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$in_port getNet]
+    [$buffer findITerm X] connect $link
     foreach flop $order {
         set inst [$block findInst [lindex $flop 0]]
         [$inst findITerm SCD] connect $link
