@@ -19,7 +19,9 @@ the own checks of ``make signoff``. The picture is runs/r14_final.png.
    antenna           13 nets over the ratio (worst 309 against 200)
    IR drop           0.09% on VDD, 0.10% on VSS (feed points of signoff/htp.sources.toml)
    scan shift        8 chains pass on the final netlist; a cut chain 0 fails
-   clock, slow       clk 1.949 to 2.647 ns (skew 0.698), ring_clk 0.905 to 1.072 ns
+   clock, slow       clk 1.949 to 2.647 ns (skew 0.698), ring_clk 0.905 to 1.072 ns (0.167)
+   clock, fast       clk 0.889 to 1.250 ns (skew 0.361), ring_clk 0.400 to 0.474 ns (0.074)
+   LVS               2,231 shorts, one between VDD and VSS
 
 The worst paths listed in sign-off's timing reports are these, by mode and
 corner (slack in ns).
