@@ -37,4 +37,5 @@ r14    6e1dffb  GDS and sign-off     -3.059    -243.2    -0.020     0         16
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
 Run r03's slacks were read under the flow's constraints of that time, whose
 crossing exceptions had widened to whole clocks (record r03). Run r08 tried
-a floorplan change that was not adopted (record r08).
+a floorplan change that was not adopted (record r08). runs/signoff.csv holds
+the main figures of run r14, written by ``signoff run --record``.

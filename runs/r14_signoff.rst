@@ -22,6 +22,8 @@ the own checks of ``make signoff``. The picture is runs/r14_final.png.
    clock, slow       clk 1.949 to 2.647 ns (skew 0.698), ring_clk 0.905 to 1.072 ns (0.167)
    clock, fast       clk 0.889 to 1.250 ns (skew 0.361), ring_clk 0.400 to 0.474 ns (0.074)
    LVS               2,231 shorts, one between VDD and VSS
+   DRC               6,879 markers in 12 rules (M2.b 6,389, M4.b 186, M3.b 166)
+   power             27.0 mW on the workload
 
 The worst paths listed in sign-off's timing reports are these, by mode and
 corner (slack in ns).
