@@ -119,13 +119,18 @@ export HOLD_SLACK_MARGIN  = 0.05
 # buffer distance are given again. The tree's nets get no non-default rule:
 # with one, global route overflowed in the pin channels and had to take the
 # rule off net by net (run r10).
+# Left to choose, the tree builder used sg13g2_buf_16 for all 1,654 of its
+# buffers (75,000 um2). With the list below it takes 52,000 um2 (run r15).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
+CTS_BUFFERS                   = sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER               = sg13g2_buf_16
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER) \
                                 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_post.tcl
