@@ -30,8 +30,9 @@ r09    9e171fe  placement            -0.052    -0.158    +0.003     0         no
 r10    9e171fe  global route, tree   +0.059    none      +0.050     stopped   none     not read
 r11    9db20b9  global route, scan   +0.051    none      +0.050     2,014     none     not read
 r12    7b8d4dd  detailed route, 2/3  +0.066    0.000     +0.050     0         18,900   not read
-r13    42982be  detailed route, 3     none      none      none       0         18,633   not read
+r13    42982be  detailed route, 3    none      none      none       0         18,633   not read
 r14    6e1dffb  GDS and sign-off     -3.059    -243.2    -0.020     0         16,158   not read
+r15    fd87a51  detailed route, 3    +0.065    0.000     +0.050     0         17,924   887,604
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
