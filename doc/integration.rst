@@ -155,23 +155,23 @@ whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
 The insertion delay and skew of each tree over all its register and macro
-clock pins, from ``make clock-skew`` on the routed database of run r14
+clock pins, from ``make clock-skew`` on the routed database of run r18
 (extracted parasitics, derates removed), are listed below. The port
 budgets of section 6 count from the mean arrival at the registers.
 
 ============  ======  ==========  ==========  ==========
 Clock         Corner  Min (ns)    Max (ns)    Skew (ns)
 ============  ======  ==========  ==========  ==========
-``clk``       slow    1.949       2.647       0.698
-``clk``       typ     1.275       1.723       0.448
-``clk``       fast    0.889       1.250       0.361
-``ring_clk``  slow    0.905       1.072       0.167
-``ring_clk``  typ     0.583       0.697       0.114
-``ring_clk``  fast    0.400       0.474       0.074
+``clk``       slow    2.119       2.859       0.740
+``clk``       typ     1.375       1.853       0.478
+``clk``       fast    0.943       1.273       0.331
+``ring_clk``  slow    0.950       1.055       0.105
+``ring_clk``  typ     0.609       0.687       0.078
+``ring_clk``  fast    0.413       0.469       0.056
 ============  ======  ==========  ==========  ==========
 
-The ``clk`` macro clock pins arrive between 2.101 and 2.480 ns at the slow
-corner. Run r14 routed with one detailed pass and still has routing
+The ``clk`` macro clock pins arrive between 2.261 and 2.624 ns at the slow
+corner. Run r18 routed with one detailed pass and still has routing
 violations, so these figures can move.
 
 6. Port timing

@@ -11,7 +11,7 @@ failed ones too. Slacks are at the slow corner (setup) and the fast corner
 (hold), with 5% derates and the specification's uncertainty, after the
 flow's timing repair: with placement parasitics and ideal clocks up to run
 r09, with the tree and global-route parasitics in runs r10 to r12, and
-extracted by sign-off in run r14. Overflow
+extracted by sign-off in runs r14 and r18. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -33,10 +33,17 @@ r12    7b8d4dd  detailed route, 2/3  +0.066    0.000     +0.050     0         18
 r13    42982be  detailed route, 3    none      none      none       0         18,633   not read
 r14    6e1dffb  GDS and sign-off     -3.059    -243.2    -0.020     0         16,158   not read
 r15    fd87a51  detailed route, 3    +0.065    0.000     +0.050     0         17,924   887,604
+r16    fd87a51  detailed route, 2    -0.026    -0.026    +0.050     0         5,961    887,554
+r17    fd87a51  detailed route, 2    +0.069    0.000     +0.037     0         6,338    887,601
+r18    fd87a51  GDS and sign-off     -2.396    -144.5    -0.019     0         15,821   887,604
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
 Run r03's slacks were read under the flow's constraints of that time, whose
 crossing exceptions had widened to whole clocks (record r03). Run r08 tried
-a floorplan change that was not adopted (record r08). runs/signoff.csv holds
-the main figures of run r14, written by ``signoff run --record``.
+a floorplan change that was not adopted (record r08). Runs r15 to r17 give
+global route's slacks and the router's count after their last pass, and
+runs r14 and r18 the count of sign-off's routing check. Runs r16 and r17
+ran with hook settings outside their commit, described in their record.
+runs/signoff.csv holds the main figures of run r18, written by ``signoff
+run --record``.

@@ -2,16 +2,16 @@ name,figure,value
 htp,bench_ingress_stall_cycles,0
 htp,bench_latency_cycles,14
 htp,bench_line_cycles,2061
-htp,cell_area_um2,910408
+htp,cell_area_um2,887604
 htp,core_area_um2,2.08899e+06
 htp,die_area_um2,2.21677e+06
-htp,excepted_endpoints,12696
+htp,excepted_endpoints,12688
 htp,exceptions,12
-htp,hold_slack_ns,-0.019798
+htp,hold_slack_ns,-0.028212
 htp,max_delays_ns,69.708
 htp,period_ns,9.708
-htp,power_mw,27.0243
-htp,setup_slack_ns,-3.05884
+htp,power_mw,24.6565
+htp,setup_slack_ns,-2.39625
 htp,synth_cells,50045
-htp,timed_endpoints,37952
-htp,wire_length_um,3.70614e+06
+htp,timed_endpoints,37948
+htp,wire_length_um,3.58509e+06
