@@ -139,6 +139,8 @@ export POST_CTS_TCL           = flow/cts_post.tcl
 # Routing and finishing
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+
 export SKIP_REPORT_METRICS = 1
 
 # Detailed routing stops after its first pass (pass 0), and the routed
@@ -148,6 +150,9 @@ export SKIP_REPORT_METRICS = 1
 # day. Antenna repair after detailed routing is skipped for the same
 # reason, because each of its rounds routes again. Global route's antenna
 # repair stays on.
+# With global route's Metal2 capacity (flow/global_route_pre.tcl) two
+# passes left 5,961 violations (run r16). The pass count stays at one until
+# a full run has used that setting.
 export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -86,7 +86,8 @@ Binned as in run r15, run r17's bins of 50 to 90% density kept 42 to 53
 markers each after pass 1, and bins over 90% kept 73. Metal2 is therefore
 the layer to relieve, and global route's Metal2 capacity is the setting
 that does it, with or without the tree change. Its cost is the longer
-hold repair at global route.
+hold repair at global route. The flow takes run r16's adjustments from the
+commit that follows run r18's record (``flow/global_route_pre.tcl``).
 
 The slews and latencies above were read with OpenSTA on the placed
 database with placement parasitics, by a short script that was not
