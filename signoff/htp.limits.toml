@@ -87,3 +87,13 @@ max    = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 15
+
+# ------------------------------------------------------------------------------
+# Outline, from 56% starting utilization at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 1,823 x 1,216 um (3:2): 668,528 um2 of synthesized cells over the core left
+# free by 901,706 um2 of macros
+[[goal]]
+figure = "die_area_um2"
+max    = 2217000
