@@ -8,21 +8,21 @@ HTP memory map
 
 HTP holds nine single-port SRAM macros of the IHP SG13G2 kit. The lattice
 of 4,096 nodes sits in four banks keyed by (i + j + k) mod 4, and each bank
-is split by address over two 512x32 macros: i < 8 in the lo macro and
+is split by address over two 512x32 macros, with i < 8 in the lo macro and
 i >= 8 in the hi macro. The error buffer holds the lane-1 error sums of one
 line, two columns per word. The withdrawn 1024x32 shape is not used, and
 the build reads the macros from its own view of the kit without it.
 
 Every macro has ``A_DLY`` tied to 1, ``A_BM`` to all ones and its BIST
-inputs to 0. ``A_MEN`` is forced low in test mode. The ring reads and writes
-every word (HTP interface specification, section 4).
+inputs to 0. ``A_MEN`` is forced low while ``scan_mode`` is high. The ring
+reads and writes every word (HTP interface specification, section 4).
 
 1. Shapes and addresses
 =======================
 
-The macros and their address splits are listed below. A lattice node p =
-256i + 16j + k lies in bank (i + j + k) mod 4 at macro address
-{i[2:0], j, k[3:2]}, and w is an error buffer word.
+The macros and their address splits are listed below. A lattice node
+p = 256i + 16j + k lies in bank (i + j + k) mod 4 at macro address
+{i[2:0], j, k[3:2]}, and w is an error buffer word (column / 2).
 
 =============  ================================  ===============  ==================  ==================
 Instance       Shape                             Size (um)        Contents            Ring bytes
@@ -45,30 +45,42 @@ buffer word holds C, M, Y and K of column 2w in bytes 0 to 3 and of column
 2. Placement
 ============
 
-The places below are the lower-left corners of the macros after
-orientation, in um from the core's south-west corner, for the core of
-1,782.72 x 1,171.80 um (die 1,823 x 1,216 um). The lattice block sits flush
-with the core's north and west edges and the error buffer in its north-east
-corner, and the floorplan script derives the places from the core's edges.
-The kit's macros have every signal pin on their bottom edge in R0, so MX
-puts the pins on top. Each lattice pin
-channel (70 um) is faced by the two rows beside it.
+The places below are those of the routed database of run r18 (commit
+fd87a51). They were read from it with ``flow/memory_map.tcl``, which prints
+each macro's master, size, lower-left corner after orientation, orientation,
+pin edge and placement status:
 
-=============  ===================================  ======  ======  ======  ============
-Instance       Hierarchical name                    x       y       Orient  Pins face
-=============  ===================================  ======  ======  ======  ============
-lattice_b0_lo  u_lattice_banks/lattice_b0_lo/macro  0.00    980.46  R0      channel 1
-lattice_b1_lo  u_lattice_banks/lattice_b1_lo/macro  426.64  980.46  R0      channel 1
-lattice_b0_hi  u_lattice_banks/lattice_b0_hi/macro  0.00    719.12  MX      channel 1
-lattice_b1_hi  u_lattice_banks/lattice_b1_hi/macro  426.64  719.12  MX      channel 1
-lattice_b2_lo  u_lattice_banks/lattice_b2_lo/macro  0.00    527.78  R0      channel 2
-lattice_b3_lo  u_lattice_banks/lattice_b3_lo/macro  426.64  527.78  R0      channel 2
-lattice_b2_hi  u_lattice_banks/lattice_b2_hi/macro  0.00    266.44  MX      channel 2
-lattice_b3_hi  u_lattice_banks/lattice_b3_hi/macro  426.64  266.44  MX      channel 2
-error_buffer   u_error_buffer/error_buffer/macro    998.24  835.34  R0      south, lanes
-=============  ===================================  ======  ======  ======  ============
+.. code-block:: sh
 
-Channel 1 lies at y 910.46 to 980.46 and channel 2 at y 457.78 to 527.78.
-The macros are 10 um apart in x. Halos are 10 um at the sides and none
-along a pin channel. The places are snapped to the manufacturing grid by
-the floorplan script, which reports any shift.
+   MAP_ODB=<build>/results/ihp-sg13g2/htp/base/6_final.odb \
+       openroad -no_init -exit flow/memory_map.tcl
+
+Coordinates are in um from the core's south-west corner, which lies at
+x 20.16, y 22.68 um of the die (die 1,823 x 1,216 um, core 1,782.72 x
+1,171.80 um). Every macro is LOCKED. The kit's macros have all signal pins
+on their bottom edge in R0, so MX puts them on top.
+
+=============  ===================================  ======  ======  ======  =========
+Instance       Hierarchical name                    x       y       Orient  Pin edge
+=============  ===================================  ======  ======  ======  =========
+lattice_b0_lo  u_lattice_banks/lattice_b0_lo/macro    0.00  980.46  R0      south
+lattice_b1_lo  u_lattice_banks/lattice_b1_lo/macro  426.64  980.46  R0      south
+lattice_b0_hi  u_lattice_banks/lattice_b0_hi/macro    0.00  719.12  MX      north
+lattice_b1_hi  u_lattice_banks/lattice_b1_hi/macro  426.64  719.12  MX      north
+lattice_b2_lo  u_lattice_banks/lattice_b2_lo/macro    0.00  527.78  R0      south
+lattice_b3_lo  u_lattice_banks/lattice_b3_lo/macro  426.64  527.78  R0      south
+lattice_b2_hi  u_lattice_banks/lattice_b2_hi/macro    0.00  266.44  MX      north
+lattice_b3_hi  u_lattice_banks/lattice_b3_hi/macro  426.64  266.44  MX      north
+error_buffer   u_error_buffer/error_buffer/macro    998.24  835.34  R0      south
+=============  ===================================  ======  ======  ======  =========
+
+The lattice block sits flush with the core's west and north edges and the
+error buffer in its north-east corner. The b0/b1 rows face each other
+across pin channel 1 (y 910.46 to 980.46) and the b2/b3 rows across pin
+channel 2 (y 457.78 to 527.78), both 70 um high. The hi row of b0/b1 and
+the lo row of b2/b3 abut along their back edges, and the two macros of a
+row are 10 um apart. The error buffer's pins face south onto the lanes.
+
+The halos are hard placement blockages written by ``flow/macro_place.tcl``,
+10 um wide at the sides and along the back edge of each macro, and none
+along a pin edge or a core edge. The database carries no instance halos.
