@@ -10,14 +10,35 @@ HTP integration notes
 ========
 
 HTP is one flat hardened block (top module ``htp``) on IHP SG13G2. It holds
-about 47,600 logic cells and nine single-port SRAM macros, runs its pixel
+about 47,000 logic cells and nine single-port SRAM macros, runs its pixel
 clock at 103 MHz and is placed six times on the chip, each copy feeding one
 2,048-pixel segment of the print bar. Its function, ports and registers are
 given in the HTP specification and the HTP interface specification, and the
-macros in the HTP memory map.
+macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
+and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-power grid. TopMetal2 is left to the chip.
+Every figure in these notes names the flow run that produced it. The main
+figures of run r18, the last full run, are listed below.
+
+==========================  ==============================  =====================
+Item                        Value                           Run
+==========================  ==============================  =====================
+Outline                     1,823 x 1,216 um                r18, commit fd87a51
+Logic cells, synthesized    46,774                          r18, commit fd87a51
+Flip-flops                  6,219, all scanned              r18, commit fd87a51
+Clock gates                 96 ``sg13g2_slgcp_1``           r18, commit fd87a51
+Standard-cell area, placed  887,604 um2                     r18, commit fd87a51
+Macro area                  901,705 um2                     r18, commit fd87a51
+Power, workload             24.66 mW at the typical corner  r18, commit fd87a51
+Sign-off verdict            SIGNOFF OPEN                    r18, commit fd87a51
+==========================  ==============================  =====================
+
+The block is not signed off. The routed database of run r18 keeps 15,821
+routing violations, 2,274 LVS shorts (one of them between VDD and VSS),
+6,506 DRC markers and 9 antenna violations, and misses setup by 2.396 ns
+at the slow corner. The run's record traces these to a detailed route that
+stops after one pass. Its views serve chip floorplanning, grid planning and
+boundary timing, and its GDS must not be taped out.
 
 2. Views
 ========
@@ -43,19 +64,17 @@ Constraints        ``constraints/htp_func.sdc``,     the block's own modes, each
                    ``constraints/htp_shift.sdc``     ``constraints/htp_common.sdc``
 =================  ================================  ============================================
 
-The constraints take the mean clock arrival from the helper that is
-installed with the sign-off command (``/opt/signoff/sdc.tcl``), so they are
-read in OpenROAD or OpenSTA where that helper is present.
-
-The timing models hold the setup and hold of every input against its
-clock, the clock-to-output delay of every output against its load, and the
-shortest and longest clock tree path at ``clk`` and ``ring_clk``. They carry
-the corner's nominal delays, without the block's 5% derates or clock
-uncertainty, so the chip applies its own. The inputs are modelled without a
-driving cell, and the setup and hold values are single numbers taken at an
-ideal transition on the pin. VDD and VSS appear in the models as plain
-inputs without arcs, not as supply pins. Each corner is written in a session
-of its own, so that no corner's delays enter another corner's model.
+The timing models are written in functional mode. They hold the setup and
+hold of every input against its clock, the clock-to-output delay of every
+output against its load, and the shortest and longest clock tree path at
+``clk`` and ``ring_clk``. They carry the corner's nominal delays, without
+the block's 5% derates or clock uncertainty, so the chip applies its own.
+The inputs are modelled without a driving cell, and the setup and hold
+values are single numbers taken at an ideal transition on the pin.
+``scan_en`` and ``scan_mode`` have no arcs, because functional mode holds
+them at 0, so scan shift is not in the models. VDD and VSS appear as plain
+inputs without arcs. The area attribute of the models (2,049,988 um2 in run
+r18) is not the outline, so chip area is taken from the abstract.
 
 The extraction rules hold one RC corner, so ``htp.spef`` serves all three
 timing corners. The netlist leaves out only the cells without a signal pin
@@ -69,9 +88,10 @@ south-west corner. The core, where every cell and macro sits, is inset to
 x 20.16 to 1,802.88 and y 22.68 to 1,194.48 um. Each interface has one edge,
 and the data flows from west to east.
 
-The pins are listed below by edge. Each pin is a 0.2 um wide rectangle,
-0.8 um long, that touches the die edge. Positions are pin centres in um,
-and the ports are given in order from the first position to the last.
+The pins of run r18 are listed below by edge, as its routed database holds
+them. Each pin is a 0.2 um wide rectangle, 0.8 um long, that touches the
+die edge. Positions are pin centres in um, and the ports are given in order
+from the first position to the last.
 
 =====  ======  ======================  ================================================
 Edge   Layer   Positions (um)          Ports in order
@@ -88,10 +108,9 @@ South  Metal2  x 120.48 to 869.76      ``scan_in[0]`` to ``[7]``, ``scan_out[0]`
 =====  ======  ======================  ================================================
 
 The pins are spread evenly over each span and snapped to the routing
-tracks. ``clk`` lies at x 869.76 on the south edge and ``ring_clk`` at
-x 942.24 on the north edge. Every output leaves a flip-flop through a
-buffer, and every input lands in a flip-flop, except ``dot_ready``, which
-passes one gate to the egress output register.
+tracks. Every output leaves a flip-flop through a buffer, and every input
+lands in a flip-flop, except ``dot_ready``, which passes one gate to the
+egress output register.
 
 4. Power
 ========
@@ -104,8 +123,8 @@ periphery and array supplies are joined to VDD inside the block. The supply
 pins are the block's TopMetal1 straps, which run north to south over the
 whole core. Nothing is drawn on TopMetal2.
 
-The straps are listed below. They are 2.2 um wide, and straps of the two
-nets alternate every 37.8 um.
+The straps of run r18 are listed below. They are 2.2 um wide, and straps of
+the two nets alternate every 37.8 um. One VSS strap reaches y 1,195.11 um.
 
 =====  =====  ===============================  =================  ==========
 Net    Count  Centres (um)                     y span (um)        Layer
@@ -126,56 +145,89 @@ chip grid is not known yet, so the chip straps are centred on the die with
 VDD lowest, at y = 45.5 + 150 k for VDD and y = 120.5 + 150 k for VSS
 (k = 0 to 7).
 
-The chip must place a via on every such crossing. A coarser chip
-pitch or a different offset changes the block's drop, and the feed points
-must then be written again by ``make -f flow/Makefile ir-sources``
+The chip must place a TopVia2 on every such crossing. A coarser chip pitch
+or a different offset changes the block's drop, and the feed points must
+then be written again by ``make -f flow/Makefile ir-sources``
 (``IR_PAIR_PITCH`` sets the pair pitch) and the drop judged again.
 
-The HTP sign-off limits allow a static drop of 3% per rail, counted from
-these feed points. The chip's own drop to the feed points adds to the
-block's, so the chip's share and the block's share of the drop must be
-agreed before the chip is signed off. The block's drop has not been
-measured yet.
+4.3 IR-drop budget
+------------------
+
+The HTP specification allows a static drop of 3% per rail, which is 36 mV
+at 1.2 V, from the chip's supply to any cell of the block. The drop of the
+chip's grid up to the feed points and the drop of the block from the feed
+points to its cells add, so the chip's grid may use only what the block
+leaves. Sign-off measures the block's share with ideal supplies at the feed
+points of section 4.2. The shares of run r18 are listed below.
+
+=====  ================  ===========  ========================  ===================
+Rail   Block drop        Share of 3%  Left for the chip's grid  Run
+=====  ================  ===========  ========================  ===================
+VDD    1.10 mV (0.091%)  3.0%         34.9 mV (2.909%)          r18, commit fd87a51
+VSS    1.81 mV (0.151%)  5.0%         34.2 mV (2.849%)          r18, commit fd87a51
+=====  ================  ===========  ========================  ===================
+
+The block's drop was computed from its average power over the whole
+workload run of the testbench (24.66 mW at the typical corner, 20.5 mA).
+Pixels flow during 23% of that run, and the rest is reset, enumeration and
+the configuration and lattice load over the ring. The drop during a
+sustained pixel stream is therefore larger and has not been computed, so
+the chip's grid should not be planned on the whole remainder. The chip's
+own drop to the feed points carries the current of all six copies.
 
 5. Clocks
 =========
 
 The block has two clocks, asynchronous to each other. Scan shift runs both
-at 40 ns. The clocks are listed below.
+at 40 ns. ``clk`` enters on the south edge at x 869.76 and ``ring_clk`` on
+the north edge at x 942.24, both on Metal2. The clocks are listed below.
 
-============  ===========  ============  ==========  ==================================
-Clock         Functional   Scan shift    Pin         Domain
-============  ===========  ============  ==========  ==================================
-``clk``       9.708 ns     40 ns         south       pixel pipeline, registers, macros
-``ring_clk``  20 ns        40 ns         north       ring node, ring side of the FIFOs
-============  ===========  ============  ==========  ==================================
+============  ===========  ============  ==================================
+Clock         Functional   Scan shift    Domain
+============  ===========  ============  ==================================
+``clk``       9.708 ns     40 ns         pixel pipeline, registers, macros
+``ring_clk``  20 ns        40 ns         ring node, ring side of the FIFOs
+============  ===========  ============  ==================================
 
 Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delay and skew of each tree over all its register and macro
-clock pins, from ``make clock-skew`` on the routed database of run r18
-(extracted parasitics, derates removed), are listed below. The port
-budgets of section 6 count from the mean arrival at the registers.
+The insertion delays of run r18 are listed below, in ns from the clock pin
+to the register clock pins. The model columns are the shortest and longest
+clock tree paths of the timing models, with an ideal transition at the pin,
+and are what the chip's tools see. The register columns are the earliest
+and latest of the latest arrivals at the registers, from ``make
+clock-skew``, which drives the pin with ``sg13g2_buf_4`` as sign-off does.
+The mean is sign-off's mean arrival, from which the port budgets of section
+6 count. A timing session on the database of run r18 put the latest
+register at 2.633 ns with an ideal pin and at 2.859 ns with the driver at
+the slow corner, so the two sets differ by the driving cell.
 
-============  ======  ==========  ==========  ==========
-Clock         Corner  Min (ns)    Max (ns)    Skew (ns)
-============  ======  ==========  ==========  ==========
-``clk``       slow    2.119       2.859       0.740
-``clk``       typ     1.375       1.853       0.478
-``clk``       fast    0.943       1.273       0.331
-``ring_clk``  slow    0.950       1.055       0.105
-``ring_clk``  typ     0.609       0.687       0.078
-``ring_clk``  fast    0.413       0.469       0.056
-============  ======  ==========  ==========  ==========
+============  ======  =========  =========  =============  =============  ==========
+Clock         Corner  Model min  Model max  Registers min  Registers max  Mean
+============  ======  =========  =========  =============  =============  ==========
+``clk``       slow    1.845      2.633      2.119          2.859          2.598
+``clk``       typ     1.206      1.748      1.375          1.853          1.624
+``clk``       fast    0.835      1.231      0.943          1.273          1.081
+``ring_clk``  slow    0.722      0.847      0.950          1.055          1.007
+``ring_clk``  typ     0.469      0.562      0.609          0.687          0.629
+``ring_clk``  fast    0.328      0.395      0.413          0.469          0.414
+============  ======  =========  =========  =============  =============  ==========
 
-The ``clk`` macro clock pins arrive between 2.261 and 2.624 ns at the slow
-corner. Run r18 routed with one detailed pass and still has routing
-violations, so these figures can move.
+The nine macro clock pins arrive between 2.261 and 2.624 ns at the slow
+corner, 1.461 and 1.685 ns at the typical corner and 1.021 and 1.180 ns at
+the fast corner (run r18, with the driver). Sign-off found every port
+register within 0.199 ns of the mean on ``clk`` (74 registers) and within
+0.039 ns on ``ring_clk`` (20 registers) at the slow corner. Run r18 routed
+with one detailed pass and still has routing violations, so these figures
+can move.
 
 6. Port timing
 ==============
+
+6.1 Budgets
+-----------
 
 The port budgets are those of the HTP sign-off limits. The block meets
 timing with any external delay inside the window of its port, counted from
@@ -197,19 +249,95 @@ scan shift                                               the period   the period
 
 A quarter of the period is 2.427 ns on ``clk`` and 5 ns on ``ring_clk`` in
 functional mode, and 10 ns on both in scan shift. ``scan_en`` and
-``scan_mode`` are budgeted against both clocks. A minimum
-of 0 lets an input change at the clock edge itself, and at an output it
-means that the outside may ask for no hold time.
+``scan_mode`` are budgeted against both clocks. A minimum of 0 lets an
+input change at the clock edge itself, and at an output it means that the
+outside may ask for no hold time. ``rst_n`` and ``ring_rst_n`` are also
+bounded to one period of their clock without a hold check, because their
+assertion is asynchronous.
+
+6.2 Boundary timing of the models
+---------------------------------
+
+The arcs of the timing models of run r18 are summarized below, in ns
+relative to the block's clock pin, with outputs at a 20 fF load. Setup and
+hold are the largest over the ports of each row, and clock-to-output is
+given as the smallest and largest.
+
+=================  ===============  ============  ============  ============
+Ports              Arc              Slow          Typical       Fast
+=================  ===============  ============  ============  ============
+``rgb_*`` inputs   setup            -0.737        -0.530        -0.431
+``rgb_*`` inputs   hold             1.074         0.747         0.564
+``rgb_ready``      clock to output  3.05 to 3.07  1.98 to 1.99  1.40
+``dot_*`` outputs  clock to output  3.05 to 3.36  1.95 to 2.14  1.34 to 1.46
+``dot_ready``      setup            2.575         1.552         0.934
+``dot_ready``      hold             1.633         1.061         0.761
+``ring_in_*``      setup            0.310         0.172         0.089
+``ring_in_*``      hold             -0.133        -0.062        -0.030
+``ring_out_*``     clock to output  1.33 to 1.44  0.86 to 0.92  0.59 to 0.63
+=================  ===============  ============  ============  ============
+
+The clock-to-output delays include the block's insertion delay, and the
+hold values of the ``clk`` inputs are large for the same reason. With the mean arrival of
+section 5 as the outside's edge, these nominal arcs fall inside the budgets
+of section 6.1 at every corner, before the chip's uncertainty and derates.
+For example, ``dot_ready`` may arrive 7.13 ns after the clock edge at the
+pin at the slow corner, where its budget lets it arrive at 6.50 ns
+(2.598 + 3.9). The smallest room is on the hold side of ``ring_out_*`` at
+the fast corner, 0.59 ns against a mean arrival of 0.41 ns.
+
+6.3 Constraints at the chip
+---------------------------
+
+The block's SDC files time the block alone. They create the clocks on the
+block's ports, drive every input with a cell and take their reference
+pins from a Tcl file installed with the sign-off command
+(``/opt/signoff/sdc.tcl``), so the chip does not read them as they are.
+
+At the chip, each copy is timed through its timing model. The chip's clock
+tree must treat each copy's ``clk`` and ``ring_clk`` pin as a sink with the
+model's insertion delay, so that the copy's registers and the registers
+beside it see the same edge. The budgets hold as written only with that
+alignment, and any skew between the outside registers and the block's mean
+arrival moves each window by the same amount. The chip adds its own
+uncertainty and 5% derates to the nominal arcs. Functional mode needs
+``scan_en`` and ``scan_mode`` at 0 by case analysis, and scan shift needs
+both at 1.
+
+With the models, no path between ``clk`` and ``ring_clk`` inside a copy
+is visible at the chip. A flat chip run with ``htp.v`` and ``htp.spef``
+must carry the bounds of ``constraints/htp_common.sdc`` for every copy.
+There the crossings into each synchronizer's first stage and each FIFO head
+register are bounded to the shorter period with ``-ignore_clock_latency``
+and have no hold check, and ``rst_n`` and ``ring_rst_n`` are bounded to one
+period of their clock. Declaring ``clk`` and ``ring_clk`` as clock groups would remove
+these bounds, so the chip must not do it in a flat run.
 
 7. Resets
 =========
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Both are active low, asserted asynchronously and released through
-a two-stage synchronizer in their own domain, so the chip may drive them
-from any source. Either domain may be reset alone. While the pixel domain is
-in reset, ``rgb_ready`` and ``dot_valid`` are low. The sequence after the
-release is given in the HTP specification, section 2.2.
+domain. Both are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain, so the chip may drive them from
+any source. Either domain may be reset alone, as listed below.
+
+==============  ===========================================  ==================================================
+Reset           While asserted                               After the release
+==============  ===========================================  ==================================================
+``rst_n``       pipeline emptied, carried errors and          the synchronizer takes the first two ``clk``
+                registers back to defaults, ``rgb_ready``     edges, ingress starts on the third and
+                and ``dot_valid`` low, the ring answers       ``rgb_ready`` rises on the fourth
+                pixel-domain requests with RESET
+``ring_rst_n``  ``ring_out_valid`` low, forwarding stopped,   the copy answers only broadcast WRITEs until the
+                half-received packet dropped, node            host enumerates the ring again
+                identifier back to 62
+==============  ===========================================  ==================================================
+
+A reset of either domain clears both crossing FIFOs, and the pixel
+pipeline keeps running through a ring reset. Macro contents survive every
+reset and are undefined after power-up, so the lattice must be loaded
+before the first page. The sequences are given in the HTP specification,
+section 2.2.
 
 With ``scan_mode`` high the synchronizers are bypassed and the ports drive
 the resets directly. During scan shift the tester holds both reset ports
@@ -228,9 +356,11 @@ func    0            0              clocks at their functional periods
 shift   1            1              both clocks at 40 ns, both reset ports held high
 ======  ===========  =============  =================================================
 
-The chains are listed below. A shift passes from ``scan_in[i]`` to
-``scan_out[i]`` in exactly as many edges of the chain's clock as the chain
-has registers, without inversion.
+The chains of run r18 are listed below. A shift passes from ``scan_in[i]``
+to ``scan_out[i]`` in exactly as many edges of the chain's clock as the
+chain has registers, without inversion. ``make scan-shift`` flushed a
+pattern through all eight chains of the final netlist of run r18, and the
+same simulation failed on a copy with chain 0 cut.
 
 =========  ============  =========  ==================================
 Chain      Clock         Registers  Ports
@@ -252,17 +382,23 @@ The SRAMs are in no chain. ``scan_mode`` holds their enables low, their
 BIST ports are tied inside the block, and the chip tests them by ring
 readback (HTP interface specification, section 4).
 
-9. Keep-outs
-============
+9. Keep-outs and edges
+======================
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
 chip places no cell and routes no wire inside it on those layers.
 TopMetal2 over the block is free for the chip's supply straps. The eight
 lattice macros fill the west of the core above a 266 um band of cells, and
 the error buffer sits in its north-east corner. Their places are given in
-the HTP memory map, section 2, in core coordinates (core origin at x 20.16,
-y 22.68 um of the die). Their halos lie inside the core and ask nothing of
-the chip.
+the HTP memory map, section 2. Their halos lie inside the core and ask
+nothing of the chip.
+
+The routed block also uses the margin between core and die edge. Apart
+from the pins and the wires that join them, the GDS of run r18 has signal
+wires on Metal2 to Metal5 as close as 0.28 um to the south edge, 0.30 um to
+the east edge, 9.9 um to the west edge and 13.4 um to the north edge.
+Metal1, the wells and the devices stay at least 19.8 um inside every
+edge.
 
 The abstract carries no antenna values, so the chip's router cannot judge
 the antenna ratio of a net that joins a block pin. The chip must protect
@@ -271,16 +407,75 @@ every such net itself, for example with a diode beside each pin.
 10. Six copies
 ==============
 
-The six copies are instances of the same views. The abstract declares no
-symmetry, and a mirrored copy would move its pixel and dot pins to the
-opposite edges. Each copy has its own pixel
-and dot ports, and all six share the register ring. The ``ring_out_*``
-ports of one copy drive the ``ring_in_*`` ports of the next, and the host
-closes the ring. An ENUM packet numbers the copies 0 to 5 in
-ring order, and each copy forwards a packet with a delay of two ring
-cycles (HTP interface specification, section 3).
+10.1 Ring and enumeration
+-------------------------
+
+The six copies are instances of the same views. Each copy has its own
+pixel and dot ports, and all six share the register ring. The
+``ring_out_*`` ports of one copy drive the ``ring_in_*`` ports of the next,
+and the host closes the ring. Each copy forwards a packet with a delay of
+two ring cycles, so a packet takes 12 ring cycles (240 ns) more to pass
+all six.
+
+After a ring reset every copy has identifier 62 and answers only broadcast
+WRITEs. The host then sends an ENUM packet with identifier 0, each copy
+takes the identifier it receives and forwards the next one, and the packet
+returns with identifier 6. The copies are therefore numbered 0 to 5 in ring
+order, without strap pins. A broadcast WRITE (identifier 63) loads the
+lattice and the common configuration into all six in one pass, and each
+copy's phase registers are written to it alone (HTP interface
+specification, section 3). With ``MATRIX_SIZE`` 4, 2,048 is a multiple of
+the matrix size, so every copy continues its neighbour's matrix with a
+column phase of 0.
+
+The ring between two copies is a path from one copy's ``ring_out_*`` to the
+next copy's ``ring_in_*``. With the models of run r18 at a 20 fF load it
+takes at most 1.44 ns of clock-to-output and 0.31 ns of setup at the slow
+corner, which leaves 18.25 ns of the 20 ns period for the wire and the
+clock skew between the copies. At the fast corner the shortest
+clock-to-output (0.59 ns) exceeds the hold (-0.03 ns) by 0.62 ns, which
+bounds how much later ``ring_clk`` may reach the receiving copy than the
+sending one, before the chip's hold uncertainty.
 
 The copies may share ``clk``, ``ring_clk`` and the scan controls. Whether
-they share their reset ports is the chip's choice. Abutment of two copies
-has not been checked for spacing across the shared edge, so the chip
-should keep a gap between them until it has been.
+they share their reset ports is the chip's choice.
+
+10.2 Orientation and spacing
+----------------------------
+
+The abstract declares no symmetry, and the block was built and judged in
+R0 only. A copy mirrored about the x axis (MX) keeps its pixel pins on the
+west and its dot pins on the east, and swaps the ring pins onto the south
+edge and the clock, reset and scan pins onto the north edge. Mirroring
+about the y axis would move the pixel and dot pins to the opposite edges,
+against the west-to-east data flow.
+
+The copies must not abut, because the routed wires of section 9 reach the
+edges. The chip leaves a gap between copies, wide enough for its own
+wiring to the pixel and dot pins, and its DRC on the assembled copies
+decides the least gap.
+
+11. Not checked
+===============
+
+The following was not run or not judged for chip integration, and each
+item stays open until it is.
+
+* Spacing across the edges of neighbouring copies. No DRC has been run on
+  two or more copies placed together, abutted or not.
+* Any orientation other than R0. No DRC, LVS or timing run has used a
+  mirrored or rotated copy.
+* The timing models against flat timing. The models have not been compared
+  with a timing run of ``htp.v`` and ``htp.spef`` at the same corner.
+* Scan shift at the chip. The models carry no shift-mode arcs, and no chip
+  shift timing has been run.
+* IR drop during a sustained pixel stream, the chip's own drop to the feed
+  points, and electromigration of the block's grid.
+* A ring of six copies. The testbench holds one copy, so enumeration,
+  broadcast and forwarding through six copies have not been simulated, and
+  the ring timing between copies rests on the model figures of section
+  10.1 without chip wires.
+* Gate-level simulation with delays. The testbench ran on the final
+  netlist of run r18 without cell or wire delays, and no simulation with
+  extracted delays has been run.
+* Antenna ratios of nets that join a block pin at the chip.
