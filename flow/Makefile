@@ -120,6 +120,22 @@ check-withdrawn:
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(RESULTS)/1_2_yosys.v \
 	    $(wildcard $(RESULTS)/6_final.gds)
 
+# One session a mode on the final database. The tables go to
+# EXCEPTION_DIR, the verdicts and flagged endpoints to the terminal.
+.PHONY: exception-endpoints
+EXCEPTION_DIR ?= $(REPORTS)
+
+exception-endpoints:
+	@mkdir -p $(EXCEPTION_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	    report=$(EXCEPTION_DIR)/exception_endpoints_$$mode.txt; \
+	    EXCEPTION_MODE=$$mode $(OPENROAD) flow/exception_endpoints.tcl > $$report 2>&1; status=$$?; \
+	    grep -E '^(FLAG|PASS|FAIL)' $$report || echo "FAIL exception endpoints: $$mode gave no verdict, see $$report"; \
+	    [ $$status -eq 0 ] && grep -q '^PASS' $$report || failed=1; \
+	done; \
+	exit $$failed
+
 # ----------------------------------------------------------------------------
 # Views and estimates
 # ----------------------------------------------------------------------------
