@@ -166,11 +166,14 @@ clock-skew:
 # ----------------------------------------------------------------------------
 
 # One session a corner, so that no corner's Liberty leaks into another's.
+# The slow session also writes the LEF, netlist, GDS and constraints.
+VIEW_DIR ?= $(RESULTS)/views
+
 views:
-	@mkdir -p $(LOGS)
+	@mkdir -p $(VIEW_DIR)/logs
 	@for corner in slow typ fast; do \
-	    log=$(LOGS)/views_$$corner.log; \
-	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $$log 2>&1; status=$$?; \
+	    log=$(VIEW_DIR)/logs/views_$$corner.log; \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $$log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL) views' $$log || echo "FAIL views: $$corner gave no verdict, see $$log"; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done

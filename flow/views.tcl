@@ -19,6 +19,18 @@ proc environment {name default} {
     return $default
 }
 
+# Generated views start with this note, so that the committed copies name
+# their generator.
+proc stamp {path open close} {
+    set text [open $path]
+    set body [read $text]
+    close $text
+    set text [open $path w]
+    puts $text [string trim "$open [file tail $path] : written by flow/views.tcl (make views) $close"]
+    puts -nonewline $text $body
+    close $text
+}
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -29,8 +41,16 @@ set results   $work_home/results/ihp-sg13g2/htp/$variant
 
 set corner   [environment VIEW_CORNER ""]
 set odb      [environment VIEW_ODB $results/6_final.odb]
+set gds      [file rootname $odb].gds
 set view_dir [environment VIEW_DIR $results/views]
 set sdc      constraints/htp_func.sdc
+
+# VIEW_PARASITICS=estimate accepts a database that is not routed yet. Its
+# views are for trial only, carry no extracted wire and come without GDS.
+set parasitics [environment VIEW_PARASITICS extract]
+if {$parasitics ni {extract estimate}} {
+    fail "VIEW_PARASITICS is '$parasitics', expected extract or estimate"
+}
 
 # Liberty names of each corner, standard cells then SRAMs. The SRAM kit
 # has no -40 C view, so the fast corner takes its -55 C one.
@@ -64,7 +84,11 @@ foreach shape {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-foreach file [concat [list $odb $sdc $rcx_rules] $libraries] {
+set inputs [concat [list $odb $sdc $rcx_rules] $libraries]
+if {$corner eq "slow" && $parasitics eq "extract"} {
+    lappend inputs $gds
+}
+foreach file $inputs {
     if {![file exists $file]} {
         fail "$file is missing"
     }
@@ -86,13 +110,6 @@ set block [ord::get_db_block]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# VIEW_PARASITICS=estimate accepts a database that is not routed yet. Its
-# views are for trial only and carry no extracted wire.
-set parasitics [environment VIEW_PARASITICS extract]
-if {$parasitics ni {extract estimate}} {
-    fail "VIEW_PARASITICS is '$parasitics', expected extract or estimate"
-}
-
 set unrouted 0
 set guided   0
 foreach net [$block getNets] {
@@ -107,15 +124,26 @@ foreach net [$block getNets] {
     }
 }
 
-# The rules hold one process corner, so the extracted network serves every
-# Liberty corner. The timer reads it through a SPEF.
+# The platform's rules are nominal. Sign-off times the slow corner with 12%
+# more capacitance and the fast corner with 12% less (the C_UNIT of its
+# corner SPEF files), and each corner's SPEF is scaled the same way, so
+# that the models and the parasitics agree with the signed-off timing.
+array set capacitance_scale {
+    slow  1.12
+    typ   1.00
+    fast  0.88
+}
+
 set spef $view_dir/htp_$corner.spef
+file delete $spef
 if {$parasitics eq "extract"} {
     if {$unrouted > 0} {
         fail "$unrouted signal nets of $odb have no routed wire"
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
+    set scale $capacitance_scale($corner)
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     write_spef $spef
     read_spef $spef
 } else {
@@ -132,9 +160,9 @@ if {$parasitics eq "extract"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Port delays take their reference pins from the built tree. The inputs
-# stay undriven, because write_timing_model would add the driving cell's
-# delay to every input arc.
+# Port delays take their reference pins from the built tree. The inputs,
+# the clock ports among them, stay undriven, because write_timing_model
+# would add the driving cell's delay to every arc.
 set ::clock_tree_built  1
 set ::ideal_input_drive 1
 read_sdc $sdc
@@ -154,15 +182,24 @@ if {[string first set_driving_cell $constraints] >= 0} {
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name htp_$corner -cell_name htp $view_dir/htp_$corner.lib
+# write_timing_model takes the nominal delays. Derates and clock
+# uncertainty of the SDC do not enter the arcs. Its output tables count
+# the SDC's output load once more, less the net's own capacitance, so a
+# clock-to-output arc lies up to about 40 ps above the timer at the slow
+# corner (run record "Timing models against the block's own timing",
+# section 3).
+set model $view_dir/htp_$corner.lib
+write_timing_model -library_name htp_$corner -cell_name htp $model
+stamp $model "/*" "*/"
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and parasitics
+# Abstract, netlist, layout and constraints
 # ----------------------------------------------------------------------------
 
 # Views without a corner are written by the slow session.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/htp.lef
+    stamp $view_dir/htp.lef "#" ""
 
     # Fill and other cells without a signal pin are left out. Antenna
     # diodes stay, so that the netlist matches the parasitics.
@@ -181,13 +218,25 @@ if {$corner eq "slow"} {
     }
     write_verilog -remove_cells [dict keys $physical_only] $view_dir/htp.v
 
+    # The flow streams the GDS from the DEF that it writes beside the final
+    # database, so an older GDS belongs to an earlier database.
+    file delete $view_dir/htp.gds
     if {$parasitics eq "extract"} {
-        file rename -force $spef $view_dir/htp.spef
+        if {[file mtime $gds] < [file mtime $odb]} {
+            fail "$gds is older than $odb"
+        }
+        file copy $gds $view_dir/htp.gds
     } else {
-        file delete $view_dir/htp.spef
+        puts "NOTE views: no GDS written, the database is not final"
+    }
+
+    # The mode files source the common file by its path from the
+    # repository root, which the copies keep.
+    file mkdir $view_dir/constraints
+    foreach mode_file {htp_func.sdc htp_shift.sdc htp_common.sdc} {
+        file copy -force constraints/$mode_file $view_dir/constraints/$mode_file
     }
 }
-file delete $spef
 
 set wiring [expr {$parasitics eq "extract" ? "extracted" : "estimated"}]
 puts "PASS views: htp_$corner.lib from $odb, parasitics $wiring, in $view_dir"
