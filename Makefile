@@ -10,7 +10,7 @@ FLOW        := $(MAKE) -f flow/Makefile
 
 .PHONY: test cases check-model function ci-place early check-floorplan check-sources \
         check-withdrawn reset-x synth floorplan place cts route finish signoff own-checks \
-        scan-shift scan-shift-broken final-floorplan clock-skew views clean
+        scan-shift final-withdrawn final-floorplan clock-skew views clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -75,18 +75,14 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift scan-shift-broken reset-x check-withdrawn final-floorplan clock-skew
+# The sign-off run plants a fault for each of these, which it must fail.
+own-checks: scan-shift reset-x final-withdrawn final-floorplan clock-skew
 
 scan-shift:
 	tb/run_scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
 
-# One chain is cut in a copy of the netlist, and the simulation must fail.
-scan-shift-broken:
-	@if tb/run_scan_shift.sh --break $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt; then \
-	    echo "FAIL scan-shift-broken: a cut chain passed"; exit 1; \
-	else \
-	    echo "PASS scan-shift-broken: the cut chain was caught"; \
-	fi
+final-withdrawn:
+	$(PYTHON_EXE) scripts/check_withdrawn.py $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
 
 final-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/6_final.odb REQUIRE_CHAINS=1 $(FLOW) check-floorplan

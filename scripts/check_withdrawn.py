@@ -4,33 +4,29 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: check_withdrawn.py NETLIST [GDS ...]
-#
-# Exits non-zero when a file is missing or names the withdrawn single-port
-# 1024x32 shape. GDS files are read with KLayout's Python module.
 
 import re
 import sys
 from pathlib import Path
 
 WITHDRAWN = "RM_IHPSG13_1P_1024x32"
+SHAPE = re.compile(r"RM_IHPSG13_[12]P_\d+x\d+\w*")
 
 
-def netlist_hits(path):
-    pattern = re.compile(re.escape(WITHDRAWN))
-    hits = []
+def netlist_names(path):
+    names = []
     with open(path, encoding="utf-8", errors="replace") as netlist:
         for number, line in enumerate(netlist, 1):
-            if pattern.search(line):
-                hits.append(f"line {number}: {line.strip()[:80]}")
-    return hits
+            names += [(name, f"line {number}") for name in SHAPE.findall(line)]
+    return names
 
 
-def gds_hits(path):
+def gds_names(path):
     import klayout.db as db
 
     layout = db.Layout()
     layout.read(str(path))
-    return [cell.name for cell in layout.each_cell() if WITHDRAWN in cell.name]
+    return [(cell.name, f"cell {cell.name}") for cell in layout.each_cell() if SHAPE.fullmatch(cell.name)]
 
 
 def main():
@@ -46,12 +42,26 @@ def main():
             print(f"FAIL {kind} {path}: missing")
             failed = True
             continue
-        hits = netlist_hits(path) if kind == "netlist" else gds_hits(path)
-        if hits:
-            print(f"FAIL {kind} {path}: {len(hits)} hits of {WITHDRAWN}, first: {hits[0]}")
+        try:
+            names = netlist_names(path) if kind == "netlist" else gds_names(path)
+        except Exception as error:
+            print(f"FAIL {kind} {path}: not read ({error})")
+            failed = True
+            continue
+
+        # The design holds nine SRAM macros, so a file that names none is
+        # not its netlist or GDS, and a pass on it would prove nothing.
+        withdrawn = [place for macro, place in names if macro.startswith(WITHDRAWN)]
+        if not names:
+            print(f"FAIL {kind} {path}: names no SRAM shape at all")
+            failed = True
+        elif withdrawn:
+            more = f" and {len(withdrawn) - 1} more" if len(withdrawn) > 1 else ""
+            print(f"FAIL {kind} {path}: {WITHDRAWN} at {withdrawn[0]}{more}")
             failed = True
         else:
-            print(f"PASS {kind} {path}: no {WITHDRAWN}")
+            shapes = sorted({macro for macro, _ in names})
+            print(f"PASS {kind} {path}: no {WITHDRAWN}, only {', '.join(shapes)}")
 
     return 1 if failed else 0
 

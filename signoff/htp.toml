@@ -105,3 +105,75 @@ workload = "test=workload"
 [[mutants.keep]]
 module = "htp_reset_sync"
 reason = "its asynchronous assertion must reach the domain within the edge; the mutant harness delays it by a clock edge in simulation"
+
+# ------------------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------------------
+
+# Each own check must fail on a fault planted in a copy of the project.
+# The copy links the built files that a check reads from WORK_HOME
+# (build/flow unless set) into build/faults/flow, and plant.sh replaces one
+# link by a damaged file, so the build itself is never written. The final
+# netlist, GDS, database and scan chain report exist only after make
+# signoff, so the faults on them can run only in a full sign-off run.
+
+# withdrawn shape in the final netlist (make signoff)
+[[fault]]
+name    = "withdrawn_netlist"
+build   = "signoff/faults/plant.sh withdrawn_netlist"
+command = "signoff/faults/link_build.sh results/6_final.v results/6_final.gds && make final-withdrawn WORK_HOME=build/faults/flow"
+says    = "FAIL netlist"
+needs   = ["$work/results/ihp-sg13g2/htp/base/6_final.v", "$work/results/ihp-sg13g2/htp/base/6_final.gds"]
+
+# withdrawn shape in the final GDS (make signoff)
+[[fault]]
+name    = "withdrawn_gds"
+build   = "signoff/faults/plant.sh withdrawn_gds"
+command = "signoff/faults/link_build.sh results/6_final.v results/6_final.gds && make final-withdrawn WORK_HOME=build/faults/flow"
+says    = "FAIL gds"
+needs   = ["$work/results/ihp-sg13g2/htp/base/6_final.v", "$work/results/ihp-sg13g2/htp/base/6_final.gds"]
+
+# scan register bypassed in the final netlist (make signoff)
+[[fault]]
+name    = "scan_register_bypassed"
+build   = "signoff/faults/plant.sh scan_register_bypassed"
+command = "signoff/faults/link_build.sh results/6_final.v reports/scan_chains.txt && make scan-shift WORK_HOME=build/faults/flow"
+says    = "SCAN_SHIFT FAIL chain 0"
+needs   = ["$work/results/ihp-sg13g2/htp/base/6_final.v"]
+
+# control output without a reset value (RTL)
+[[fault]]
+patch   = "signoff/faults/reset_valid_unknown.patch"
+command = "make reset-x"
+says    = "RESET_X FAIL: dot_valid is unknown during reset"
+
+# lattice macro flipped at global placement
+[[fault]]
+name    = "macro_flipped"
+build   = "signoff/faults/plant.sh macro_flipped"
+command = "signoff/faults/link_build.sh results/3_3_place_gp.odb reports/synth_units.txt && make check-floorplan WORK_HOME=build/faults/flow"
+says    = "MISS macro_lattice_b0_lo"
+needs   = ["$work/results/ihp-sg13g2/htp/base/3_3_place_gp.odb"]
+
+# scan input left open in the final database (make signoff)
+[[fault]]
+name    = "scan_input_open"
+build   = "signoff/faults/plant.sh scan_input_open"
+command = "signoff/faults/link_build.sh results/6_final.odb reports/synth_units.txt && make final-floorplan WORK_HOME=build/faults/flow"
+says    = "MISS scan_chains"
+needs   = ["$work/results/ihp-sg13g2/htp/base/6_final.odb"]
+
+# register left off the clock tree in the final database (make signoff)
+[[fault]]
+name    = "clock_pin_open"
+build   = "signoff/faults/plant.sh clock_pin_open"
+command = "signoff/faults/link_build.sh results/6_final.odb && make clock-skew WORK_HOME=build/faults/flow"
+says    = "sinks without a propagated arrival"
+needs   = ["$work/results/ihp-sg13g2/htp/base/6_final.odb"]
+
+# committed feed point off the floorplan grid
+[[fault]]
+patch   = "signoff/faults/feed_point_moved.patch"
+command = "signoff/faults/link_build.sh results/2_floorplan.odb && make check-sources WORK_HOME=build/faults/flow"
+says    = "FAIL sources"
+needs   = ["$work/results/ihp-sg13g2/htp/base/2_floorplan.odb"]

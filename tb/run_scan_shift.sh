@@ -10,12 +10,7 @@ fail() {
     exit 1
 }
 
-break_chain=0
-if [ "${1:-}" = "--break" ]; then
-    break_chain=1
-    shift
-fi
-[ $# -eq 2 ] || fail "usage: run_scan_shift.sh [--break] NETLIST CHAINS_REPORT"
+[ $# -eq 2 ] || fail "usage: run_scan_shift.sh NETLIST CHAINS_REPORT"
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(realpath "$1") || fail "netlist $1 not found"
@@ -29,11 +24,7 @@ for tool in iverilog vvp timeout; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 
-if [ $break_chain -eq 1 ]; then
-    out=${SCAN_SHIFT_DIR:-$root/build/scan/shift_break}
-else
-    out=${SCAN_SHIFT_DIR:-$root/build/scan/shift}
-fi
+out=${SCAN_SHIFT_DIR:-$root/build/scan/shift}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -44,19 +35,6 @@ mkdir -p "$out"
 lengths=$(awk '$1 == "chain" { if ($2 != count) exit 1; list = list sep $4; sep = ","; count++ }
                END { if (count != 8) exit 1; print list }' "$report") \
     || fail "$report does not list chains 0 to 7 in order"
-
-# ----------------------------------------------------------------------------
-# Broken copy of the netlist
-# ----------------------------------------------------------------------------
-
-# With --break, one register of chain 0 is bypassed, and the run must then
-# fail on chain 0.
-if [ $break_chain -eq 1 ]; then
-    command -v tclsh > /dev/null || fail "tclsh is not installed"
-    tclsh "$root/tb/scan/break_chain.tcl" "$netlist" "$report" 0 "$out/broken.v" \
-        || fail "the broken netlist could not be written"
-    netlist=$out/broken.v
-fi
 
 # ----------------------------------------------------------------------------
 # Models

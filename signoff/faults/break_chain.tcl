@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# break_chain.tcl : netlist copy with one scan register bypassed
+# break_chain.tcl : one scan register bypassed in a netlist
 # ----------------------------------------------------------------------------
 
-lassign $argv netlist report chain output
-if {$output eq ""} {
-    puts stderr "usage: break_chain.tcl NETLIST CHAINS_REPORT CHAIN OUTPUT"
+lassign $argv netlist report chain
+if {$chain eq ""} {
+    puts stderr "usage: break_chain.tcl NETLIST CHAINS_REPORT CHAIN"
     exit 1
 }
 
@@ -59,8 +59,11 @@ set source [string range $text $first $last]
 lassign [scd_range $text $successor] first last
 set text [string replace $text $first $last $source]
 
-set file [open $output w]
+# Written under a new name and moved, because the netlist may be a link
+# into the build that the fault must not change.
+set file [open $netlist.planted w]
 puts -nonewline $file $text
 close $file
+file rename -force $netlist.planted $netlist
 
 puts "break_chain: chain $chain, $bypassed bypassed, SCD of $successor on [string trim $source]"
