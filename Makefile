@@ -10,7 +10,7 @@ FLOW        := $(MAKE) -f flow/Makefile
 
 .PHONY: test cases check-model function ci-place early check-floorplan check-sources \
         check-withdrawn reset-x synth floorplan place cts route finish signoff own-checks \
-        scan-shift final-withdrawn final-floorplan clock-skew views clean
+        scan-shift final-withdrawn final-floorplan clock-skew views update-views clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -54,6 +54,13 @@ reset-x:
 
 synth floorplan place cts route finish views:
 	$(FLOW) $@
+
+# Copies the abstract and timing models that make views wrote over the
+# committed ones, which sign-off compares with every new build.
+VIEW_DIR ?= $(WORK_HOME)/results/ihp-sg13g2/htp/base/views
+
+update-views:
+	cp $(VIEW_DIR)/htp.lef $(VIEW_DIR)/htp_slow.lib $(VIEW_DIR)/htp_typ.lib $(VIEW_DIR)/htp_fast.lib views/
 
 # ------------------------------------------------------------------------------
 # Sign-off
