@@ -99,7 +99,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Timing-driven global placement stays off on IHP once scan flops are in.
 export GPL_TIMING_DRIVEN      = 0
-export PLACE_DENSITY_LB_ADDON = 0.10
+export PLACE_DENSITY_LB_ADDON = 0.05
 
 export POST_GLOBAL_PLACE_TCL  = flow/global_place_post.tcl
 export POST_RESIZE_TCL        = flow/global_connect.tcl
@@ -120,17 +120,22 @@ export HOLD_SLACK_MARGIN  = 0.05
 # with one, global route overflowed in the pin channels and had to take the
 # rule off net by net (run r10).
 # Left to choose, the tree builder used sg13g2_buf_16 for all 1,654 of its
-# buffers (75,000 um2). With the list below it takes 52,000 um2 (run r15).
+# buffers (75,000 um2), and with only the list it still took the root
+# buffer for every branch and delay buffer (711 of them, run r15). The root
+# buffer is therefore sg13g2_buf_8, and the leaves drive their eight sinks
+# from sg13g2_buf_4.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 CTS_BUFFERS                   = sg13g2_buf_4 sg13g2_buf_8
-CTS_ROOT_BUFFER               = sg13g2_buf_16
+CTS_ROOT_BUFFER               = sg13g2_buf_8
+CTS_LEAF_BUFFER               = sg13g2_buf_4
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
                                 -buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER) \
+                                -sink_clustering_buffer $(CTS_LEAF_BUFFER) \
                                 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_post.tcl

@@ -150,11 +150,13 @@ foreach inst $block_macros {
 # ----------------------------------------------------------------------------
 
 # Every net of a pin channel leaves it sideways on Metal3 or Metal5. The
-# global placer fills a channel to only a quarter, which leaves room for the
-# banks' select and capture logic under the pins and keeps other units out
-# (run r11 overflowed there with the ring node and vertex rotation inside).
+# global placer fills a channel to half at most, which leaves room for the
+# banks' select and capture logic under the pins and keeps the ring node and
+# vertex rotation from crowding in (run r11 overflowed there). A quarter
+# left both channels under 45% in the final database of run r18, while the
+# bins around them reached 90 to 99%.
 foreach {y1 y2} [list [expr {$row_b + $lattice_row}] $row_a [expr {$row_d + $lattice_row}] $row_c] {
     create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu + $y1}] \
                                   [expr {double([$core xMin]) / $dbu + 2 * $lattice_column - 10.0}] [expr {double([$core yMin]) / $dbu + $y2}]] \
-        -max_density 25
+        -max_density 50
 }

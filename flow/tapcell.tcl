@@ -5,4 +5,8 @@
 # The kit needs no tap cells. Rows end a side halo away from each macro, so
 # that no thin row is left between macros or between a macro and the core
 # edge. Halos behind the macros are placement blockages (macro_place.tcl).
-cut_rows -halo_width_x $::env(MACRO_SIDE_HALO) -halo_width_y 0
+# Rows that end within 2.5 um of a macro's edge are cut as well. A cell's
+# NWell there leaves less than the 1.8 um of PWell that rule NW.b1 asks
+# between it and the SRAM's own NWell, which runs 0.225 um outside the
+# macro (run r18: 4 markers, one along each R0 lattice row's pin edge).
+cut_rows -halo_width_x $::env(MACRO_SIDE_HALO) -halo_width_y 2.5
