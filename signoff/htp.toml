@@ -107,6 +107,20 @@ module = "htp_reset_sync"
 reason = "its asynchronous assertion must reach the domain within the edge; the mutant harness delays it by a clock edge in simulation"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed abstract and timing models must equal those that make views
+# has just written from the final database.
+[[rebuilt]]
+committed = "views/htp.lef"
+built     = "$work/results/ihp-sg13g2/htp/base/views/htp.lef"
+
+[[rebuilt]]
+committed = "views/htp_*.lib"
+built     = "$work/results/ihp-sg13g2/htp/base/views/htp_*.lib"
+
+# ------------------------------------------------------------------------------
 # Faults of the own checks
 # ------------------------------------------------------------------------------
 
