@@ -19,6 +19,40 @@ proc environment {name default} {
     return $default
 }
 
+# Sign-off's lef check does not serve a block, so the abstract is read back
+# here: its size must be the die's and its pins the block's ports.
+proc check_lef {lef} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        lappend ports [$bterm getName]
+    }
+    set pins {}
+    set size {}
+    set file [open $lef r]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            lappend pins $name
+        } elseif {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+            set size [list $width $height]
+        }
+    }
+    close $file
+    set die_size [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    if {[llength $size] != 2 || abs([lindex $size 0] - [lindex $die_size 0]) > 0.001 ||
+        abs([lindex $size 1] - [lindex $die_size 1]) > 0.001} {
+        fail "$lef gives SIZE '$size', the die is $die_size"
+    }
+    set missing [lmap port $ports {if {$port in $pins} continue; set port}]
+    set extra   [lmap pin $pins {if {$pin in $ports} continue; set pin}]
+    if {[llength $missing] || [llength $extra]} {
+        fail "$lef lacks [llength $missing] ports ([lrange $missing 0 4]) and has [llength $extra] others ([lrange $extra 0 4])"
+    }
+    puts "PASS views: [file tail $lef] is [lindex $size 0] x [lindex $size 1] um with all [llength $ports] ports"
+}
+
 # Generated views start with this note, so that the committed copies name
 # their generator.
 proc stamp {path open close} {
@@ -200,6 +234,7 @@ stamp $model "/*" "*/"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/htp.lef
     stamp $view_dir/htp.lef "#" ""
+    check_lef $view_dir/htp.lef
 
     # Fill and other cells without a signal pin are left out. Antenna
     # diodes stay, so that the netlist matches the parasitics.
