@@ -15,7 +15,8 @@ floorplan, timing budgets, clock and power plans and the design's own
 hazards. Each finding below is a fault shown by a failing case. The plan was
 then fixed, and the HTP specification holds the result. Findings R1 to R11
 come from that review. Findings R12 to R15 came from a second reading of the
-plan, and R16 onward from writing the specification.
+plan, R16 to R19 from writing the specification, and R20 onward from the
+review of later floorplan and clock-tree changes (section 3).
 
 2. Findings
 ===========
@@ -188,3 +189,181 @@ testbench run (``test=NAME``) or flow step that covers the finding.
      - A READ returns at most 8 bytes, held in the response FIFO before the
        RESPONSE starts.
      - ``test=memory`` reads every macro word
+
+3. Floorplan and clock-tree changes
+===================================
+
+Commit 73ad9ec raised the pin channels' density caps and lowered the
+placer's target, cut the rows next to the macro edges, shared tie cells
+between neighbouring macro pins and made the clock tree's buffers smaller.
+These changes were reviewed after they landed, together with a clock-tree
+candidate that is not in the flow (``-macro_clustering_size 4
+-macro_clustering_max_diameter 150 -no_obstruction_aware``). Each change was
+worked through on the logs and databases of run r18 (the last full run),
+run r19 (commit 73ad9ec to global route) and run r20 (run r19's placement
+with the candidate tree), with the floorplan script, the router's own
+reports and short read-only OpenROAD queries. Runs r19 and r20 have no
+finished detailed route and no DRC, LVS, equivalence or sign-off run yet,
+so no finding below rests on those checks.
+
+The findings are listed below. Severity is serious where a sign-off check
+stays or becomes missed, and minor where a margin, a document or a project
+check is off. It is none where the case was worked through without a
+fault, and open where the deciding figures are not yet in. Slews are at the
+typical corner, where the sign-off clock slew limit of 150 ps applies, and
+places are in um of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case or concern
+     - Fix or recommendation
+     - Covered by
+   * - R20
+     - none
+     - Caps of 50% and a placer target of 0.7915 (0.821 before) could let other
+       units crowd the pin channels, as in run r11. The floorplan script on the
+       placed databases of runs r18 and r19 gives the channels 9.9% and 11.7%
+       against 17.8% and 17.3%, the east region 63.9% against 62.1% and the
+       south-west band 60.7% against 60.5%, all within 65%. Counted on the
+       global-route databases over 50 um bins with at least a quarter of their
+       area free of macros, bins at 90% or more fell from 126 to 47 and bins at
+       80 to 90% from 178 to 168. Run r19's global route has no overflow. No
+       fault was found.
+     - None needed. Global placement took 314 s against 112 s at 8 threads
+       (1,658 iterations against 1,143) and its wirelength rose from 1.718 to
+       1.793 m, which adds about 3.4 minutes to the placement step of CI.
+     - floorplan script in CI; global route of each full run
+   * - R21
+     - none
+     - The row cut must clear rule NW.b1 (1.8 um of PWell) for either row
+       orientation. In run r19's floorplan database the first row lies 5.22 um
+       off the b0/b1 lo pin edge, 4.30 um off b0/b1 hi, 6.14 um off b2/b3 lo
+       and 3.38 um off b2/b3 hi, against 1.44, 0.52, 2.36 and 3.38 um in run
+       r18, and 3.74 um off the error buffer in both. A cell NWell that faces
+       the macro then leaves at least 3.38 - 0.39 - 0.225 = 2.77 um of PWell,
+       and 2.42 um would be the least cut that works for every orientation. The
+       cut removes 12,904 um2 of rows, three of them in the pin channels (about
+       9,700 um2) and one under the back blockage of the b2/b3 hi row. No fault
+       was found by geometry.
+     - None for the flow. The comment in ``flow/tapcell.tcl`` gives one marker
+       per R0 row, where run r18 had one per R0 macro, and the run r18 record
+       puts all 13,000 um2 in the pin channels. Both statements need
+       correcting.
+     - sign-off DRC of the next full run, which alone shows the four NW.b1
+       markers of run r18 gone
+   * - R22
+     - minor
+     - The HTP specification (section 6.2) and the HTP memory map (section 2)
+       still say that no keep-out lies along a pin edge. The floorplan script's
+       keep_outs item asks in its comment for rows right up to the pin edge but
+       tests only placement blockages there, and it passes run r19, where every
+       lattice pin edge has lost its first row. Failing case: run r19's placed
+       database with every row within 40 um of a macro edge cut (the platform's
+       default halo, which the floorplan excludes) has no row left in channel
+       1, and the script still passes keep_outs and both channel densities.
+     - State the 2.5 um row cut and its NW.b1 reason in both documents. The
+       keep_outs item measures the first row off each pin edge, fails beyond
+       2.5 um plus one row height (6.28 um) and is seen to fail once on the 40
+       um copy.
+     - floorplan script in CI, once changed
+   * - R23
+     - none
+     - The SRAM pins are 0.26 um Metal2 squares on the pin edge, so the cut
+       could change how they are reached. The router's pin access on run r19's
+       global-route database gives the same macro figures as in run r18 (5,462
+       access points, 4,293 valid and planar, no pin without access). In run
+       r18's router report the lattice pin edges whose first row stood 0.52 to
+       2.36 um away held 68 to 79 markers within 6 um of the edge, against 17
+       at the b2/b3 hi edge with its row 3.38 um away, so the cut is expected
+       to help there. No fault was found.
+     - None. Run r19's detailed route had not finished, so its markers along
+       the pin edges are not yet known.
+     - router report of run r19
+   * - R24
+     - none
+     - A tie cell shared by up to 8 macro pins could break the fanout or
+       capacitance limits, lengthen the tie nets into antenna trouble, or part
+       the netlist from the layout. In run r19's global-route database the
+       1,096 macro tie nets of run r18 have become 147 (129 with 8 loads, one
+       with 7, eight with 6 and nine with 1), so none exceeds the kit's fanout
+       of 8. The largest load is 74 fF (eight BIST pins of the error buffer,
+       slow corner, global-route parasitics) against the library's 300 fF. The
+       tie nets' total length fell from 60,248 to 8,349 um and the farthest pin
+       from 500 to 86 um, because a tenth of run r18's single tie cells sat
+       over 200 um from their pins. No tie net of run r19 is routed above
+       Metal3 (run r18 used Metal4 and Metal5), and no antenna diode sits on a
+       tie net in either run. Each shared net joins pins of one macro that the
+       synthesized netlist already drives from one tie cell, and the flow's
+       database is flat, so the netlist written for equivalence and LVS holds
+       the same connections as the layout. No fault was found.
+     - None needed.
+     - sign-off equivalence, LVS, antenna and electrical checks of the next
+       full run
+   * - R25
+     - minor
+     - In run r19 one ``sg13g2_buf_4`` leaf in the middle of channel 1, at
+       (417, 947), drives the clock pins of the b0/b1 lo and b0/b1 hi macros,
+       each about 250 um away, where run r18 had an ``sg13g2_buf_8`` at the
+       same place. The slew at these pins rises from 0.112 to 0.135 ns with
+       global-route parasitics, 15 ps under the limit, and the placement
+       estimate is 0.180 ns.
+     - Feed the macro clock pins from leaves beside them, as the candidate tree
+       does (two leaves 35 to 38 um from the pins, 0.067 ns at placement in run
+       r20), or keep ``sg13g2_buf_8`` for the leaves of the macro tree.
+     - sign-off clock slew check of the next full run
+   * - R26
+     - minor
+     - The input of ``sg13g2_buf_4`` has 0.3146 um2 of gate against 0.7254 um2
+       for ``sg13g2_buf_8``, so a long branch into buf_4 leaves carries more
+       than twice the antenna ratio. Global route's antenna repair in run r19
+       put four diodes on ``clknet_4_2_0_clk_regs``, a branch with about 1,450
+       um of route guides from (836, 490) into channel 2, the south-west band
+       and the east region. Run r18 had no diode on a clock net. OpenSTA on run
+       r19's global-route database counts the diodes and reports a fanout of 11
+       on that branch buffer against the kit's 8, and the diodes load a clock
+       net.
+     - Keep diodes off the tree, with a repeater where such a branch turns
+       round the lattice block's east end or with ``sg13g2_buf_8`` leaves on
+       branches that long. The fanout is read in the next sign-off run.
+     - sign-off antenna and electrical checks of the next full run
+   * - R27
+     - serious
+     - None of the changes removes the open clock slew miss. A level-4 branch
+       buffer still drives a lone register across the lattice block. In run r19
+       ``clkbuf_4_1_0_clk_regs`` at (790, 467) drives
+       ``u_lattice_banks/ring_owns`` at (446, 490) over about 2,200 um of route
+       guides, at 0.318 ns with global-route parasitics. On the same basis run
+       r18 had 25 clock pins over 0.150 ns (worst 0.326 ns at
+       ``u_lattice_banks/out_sol``, which its sign-off run measured at 0.173 ns
+       extracted) and run r19 has one.
+     - A buffer placed beside such a register by the step after the tree would
+       bound its wire. No fix is in commit 73ad9ec.
+     - sign-off clock slew check, clocks row of ``signoff/pending``
+   * - R28
+     - open
+     - The candidate tree's gains (register arrivals spread over 0.631 ns
+       against 0.786 ns, 276 hold endpoints against 375) were measured with
+       placement parasitics, which draw straight wires over the lattice rows
+       where only Metal5 runs, east to west. Without obstruction awareness the
+       branch buffers ``clkbuf_4_0_0_clk_regs`` and ``clkbuf_4_1_0_clk_regs``
+       move from x 790 to x 388 inside channel 2, and the tree nets with pins
+       on both sides of a lattice row rise from 6 (run r19) to 10 (run r20).
+       ``clkbuf_4_1_0_clk_regs`` reaches both channels, the south-west band and
+       the east region, so its wires must go round the block's east end, about
+       455 um each way, which placement parasitics leave out. The candidate's
+       worst clock pin is then ``u_lattice_address/out_valid`` at (863, 485),
+       fed by that buffer from (388, 467) at 0.179 ns with placement
+       parasitics, so the hazard of R27 moves rather than goes. At global
+       route, run r20 began hold repair with 226 violating endpoints (worst
+       -0.283 ns, total -2.270 ns) against 136 in run r19 (-0.067 ns, -0.356
+       ns).
+     - Adopt the candidate only on run r20's global-route figures against run
+       r19's: clock slew, hold buffers and repair time, and setup. Run r17 with
+       the same option needed 48 minutes of hold repair at global route. A run
+       with the macro clustering alone would separate the short macro leaves
+       from the moved branch buffers.
+     - global route of run r20; sign-off of the full run that adopts it
