@@ -360,10 +360,15 @@ places are in um of the core.
        parasitics, so the hazard of R27 moves rather than goes. At global
        route, run r20 began hold repair with 226 violating endpoints (worst
        -0.283 ns, total -2.270 ns) against 136 in run r19 (-0.067 ns, -0.356
-       ns).
-     - Adopt the candidate only on run r20's global-route figures against run
-       r19's: clock slew, hold buffers and repair time, and setup. Run r17 with
-       the same option needed 48 minutes of hold repair at global route. A run
-       with the macro clustering alone would separate the short macro leaves
-       from the moved branch buffers.
-     - global route of run r20; sign-off of the full run that adopts it
+       ns). Its repair was stopped from outside after more than 24 minutes,
+       with 141 hold buffers in and the worst hold still at -0.035 ns
+       (``lattice_b1_hi`` pin ``A_DIN[24]``) since its 40th iteration, where
+       run r19's repair ended at +0.050 ns after 617 s and 128 buffers. The
+       candidate is therefore not borne out at global route.
+     - Keep the candidate out of the flow until a global route with it closes
+       hold in a time close to run r19's, with clock slew and setup judged on
+       the same database. Run r17 with the same option needed 48 minutes of
+       hold repair at global route. A run with the macro clustering alone would
+       separate the short macro leaves from the moved branch buffers.
+     - a completed global route with the candidate; sign-off of the full run
+       that adopts it
