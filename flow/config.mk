@@ -148,18 +148,13 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 
 export SKIP_REPORT_METRICS = 1
 
-# Detailed routing stops after its first pass (pass 0), and the routed
-# database keeps its violations. At the present cell density the router
-# left 20,338 violations after two passes, 88% of them on Metal2, at about
-# 25 minutes a pass (run r12), so a full run would not end in a working
-# day. Antenna repair after detailed routing is skipped for the same
-# reason, because each of its rounds routes again. Global route's antenna
-# repair stays on.
-# With global route's Metal2 capacity (flow/global_route_pre.tcl) two
-# passes left 5,961 violations (run r16). The pass count stays at one until
-# a full run has used that setting.
-export DETAILED_ROUTE_END_ITERATION = 0
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing runs until it is clean. At the density of run r19 it
+# left 17,617, 4,634, 4,520, 86 and 0 violations in five passes (38 minutes
+# at 8 threads). The cap of 20 passes bounds a run that stops converging,
+# whose violations then stand in the routed database. Antenna repair after
+# routing inserts diodes where global route's jumpers left a violation,
+# and each of its rounds routes again.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
