@@ -84,3 +84,5 @@ row are 10 um apart. The error buffer's pins face south onto the lanes.
 The halos are hard placement blockages written by ``flow/macro_place.tcl``,
 10 um wide at the sides and along the back edge of each macro, and none
 along a pin edge or a core edge. The database carries no instance halos.
+Rows within 2.5 um of any macro edge are cut (``flow/tapcell.tcl``), so
+the first row below a pin edge lies 3.4 to 6.2 um from it.

@@ -37,8 +37,9 @@ layouts and are not counted by sign-off.
 
 Fix: rows that end within 2.5 um of a macro's edge are cut
 (``flow/tapcell.tcl``, ``cut_rows -halo_width_y 2.5``). This takes one row
-under each R0 lattice row and one above the b0/b1 hi row, about 13,000 um2
-of the pin channels, which held 18% of cells at global placement.
+under each R0 lattice row and one above the b0/b1 hi row, 12,904 um2 of
+rows, of which about 9,700 um2 lie in the pin channels, which held 18% of
+cells at global placement.
 
 2. V1.a, 28 markers, and V1.b, 6
 ================================

@@ -200,8 +200,10 @@ if {[llength $macros] != [llength $found_macros]} {
 
 # Beside each macro and behind it (where the core continues) no row may
 # reach within the side halo unless a placement blockage covers it. The pin
-# edge must keep its rows right up to the macro.
+# edge carries no blockage, and its first row lies within one row height of
+# the 2.5 um row cut.
 set halo [expr {round($side_halo_um * $dbu)}]
+set pin_row_gap_um 6.28
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set blockages {}
 foreach blockage [$block getBlockages] {
@@ -254,11 +256,29 @@ foreach inst $macros {
     if {[overlap $pin_box $pin_box] > 0 && [covered $pin_box $blockages] > 0} {
         lappend halo_faults "[$inst getName] pin edge is blocked"
     }
+
+    # Rows within 2.5 um of the pin edge are cut for rule NW.b1, so the
+    # first row may lie at most that and one row height away.
+    set facing [expr {[$inst getOrient] eq "R0" ? "south" : "north"}]
+    set gap {}
+    foreach row $rows {
+        lassign $row rx1 ry1 rx2 ry2
+        if {$rx2 <= $x1 || $rx1 >= $x2} {
+            continue
+        }
+        set distance [expr {$facing eq "south" ? $y1 - $ry2 : $ry1 - $y2}]
+        if {$distance >= 0 && ($gap eq "" || $distance < $gap)} {
+            set gap $distance
+        }
+    }
+    if {$gap ne "" && $gap > $pin_row_gap_um * $dbu} {
+        lappend halo_faults [format "%s first row %.2f um off its pin edge" [$inst getName] [um $gap]]
+    }
 }
 if {[llength $halo_faults]} {
     item MISS keep_outs [lindex $halo_faults 0]
 } else {
-    item PASS keep_outs "$side_halo_um um beside and behind every macro, none along its pin edge"
+    item PASS keep_outs "$side_halo_um um beside and behind every macro, none along its pin edge, first row within $pin_row_gap_um um of it"
 }
 
 # ----------------------------------------------------------------------------
