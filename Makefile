@@ -10,7 +10,7 @@ FLOW        := $(MAKE) -f flow/Makefile
 
 .PHONY: test cases check-model function ci-place early check-floorplan check-sources \
         check-withdrawn reset-x synth floorplan place cts route finish signoff own-checks \
-        scan-shift final-withdrawn final-floorplan clock-skew views update-views clean
+        scan-shift final-withdrawn final-floorplan clock-skew clock-budget views update-views clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -83,7 +83,7 @@ signoff:
 	exit $$status
 
 # The sign-off run plants a fault for each of these, which it must fail.
-own-checks: scan-shift reset-x final-withdrawn final-floorplan clock-skew
+own-checks: scan-shift reset-x final-withdrawn final-floorplan clock-skew clock-budget
 
 scan-shift:
 	tb/run_scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
@@ -96,6 +96,17 @@ final-floorplan:
 
 clock-skew:
 	$(FLOW) clock-skew
+
+# The skew of every clock against the specification's budget, from the
+# reports that clock-skew wrote.
+clock-budget:
+	@reports=$$(ls $(REPORTS)/clock_skew_slow.txt $(REPORTS)/clock_skew_typ.txt $(REPORTS)/clock_skew_fast.txt 2>/dev/null | wc -l); \
+	if [ $$reports -ne 3 ]; then echo "FAIL clock-budget: $$reports of 3 corner reports in $(REPORTS)"; exit 1; fi; \
+	grep -H '^Budget' $(REPORTS)/clock_skew_*.txt; \
+	if [ $$(grep -c '^Budget' $(REPORTS)/clock_skew_*.txt | awk -F: '{ s += $$2 } END { print s }') -lt 6 ]; then \
+	    echo "FAIL clock-budget: a report has no budget line"; exit 1; fi; \
+	if grep -q '^Budget.*over$$' $(REPORTS)/clock_skew_*.txt; then echo "FAIL clock-budget: skew over budget"; exit 1; fi; \
+	echo "PASS clock-budget: every clock within its skew budget at every corner"
 
 clean:
 	rm -rf build/*

@@ -567,7 +567,10 @@ region's starting density must stay at 65% or less while the whole stays
 at 56%. The placer is given no fences, and the floorplan script reports
 each region's density after global placement. Macro halos are set by the
 floorplan script: 10 um at the sides and none along a pin edge, because
-the platform's default of 40 um would fill a 70 um channel.
+the platform's default of 40 um would fill a 70 um channel. Rows that end
+within 2.5 um of a macro edge are cut, pin edges included, because a cell's
+NWell there leaves less PWell than rule NW.b1 asks against the SRAM's own
+NWell. The first row below a pin edge then lies 3.4 to 6.2 um from it.
 
 An earlier floorplan put the error buffer in the south-east corner. The
 south-west band then reached the rest of the block only through the 145 um
@@ -603,14 +606,73 @@ Nothing is drawn on TopMetal2. Signals route on Metal2 to Metal5.
 8. Clock tree, scan and clock gating
 ====================================
 
-The clock enters on the south edge at about x 850. Flops and macros hang on
-one balanced tree with leaf clusters of at most 8, the kit's fanout limit.
-Clock gates (``sg13g2_slgcp_1`` behind ``htp_clock_gate``, test enable on
-``scan_en``) gate every register group written by the ring and every
-pipeline stage by its valid bit. Every flop is scanned in eight chains
-stitched by placement: chains 0 to 6 on ``clk`` and chain 7 on
-``ring_clk``. No chain crosses a domain, and none ends on a synchronizer's
-first stage.
+8.1 Clock tree
+--------------
+
+``clk`` enters on the south edge at about x 850 and ``ring_clk`` on the
+north edge between x 865 and 985. Clock gates (``sg13g2_slgcp_1`` behind
+``htp_clock_gate``, test enable on ``scan_en``) gate every register group
+written by the ring and every pipeline stage by its valid bit. The tree
+builder makes each clock's tree in the levels below.
+
+=========================  ===================================================
+Level                      Structure
+=========================  ===================================================
+Trunk                      H-tree over the ungated registers, repeaters
+                           ``sg13g2_buf_8`` at most 100 um apart
+Gates and macros           second tree over the clock gates and the nine SRAM
+                           clock pins, clusters of four, balanced against the
+                           trunk by ``sg13g2_buf_8`` delay buffers at its root
+Gated branches             an H-tree of its own below every clock gate
+Leaves                     clusters of at most 8 sinks within 60 um, each
+                           driven by one ``sg13g2_buf_4``
+=========================  ===================================================
+
+A leaf of at most 8 sinks meets the kit's fanout limit of 8, which binds
+clock nets too. Branch points that fall on a macro are moved to the nearest
+free site. For the leaves in the lattice pin channels that site lies at the
+lattice block's east edge, up to 840 um from the leaves, and the channel
+leaves are therefore not yet fed from inside the channels (run r18: 173 ps
+of clock slew at typical there, against 150 ps). Placing branch buffers
+without regard to the macros (``-no_obstruction_aware``) moved them into
+the channels and cut the worst slew at placement from 0.44 to 0.11 ns (run
+r17), but global route's hold repair then stalled at the lattice macros'
+data inputs (runs r17 and r20).
+
+8.2 Skew budget
+---------------
+
+The budget is the spread of latest clock arrivals over all registers and
+macro clock pins of one clock, as the clock-skew report measures it. It
+follows from the placed design's margins with ideal clocks (run r19,
+placement parasitics, ``func`` mode), read as the endpoints that a given
+skew would make fail. At the fast corner the tree's delays are 0.45 of those
+at the slow corner (run r18), and the hold column takes that share of the
+skew.
+
+==============  ================  ===============  ==============
+Skew, slow      Skew, fast        Setup endpoints  Hold endpoints
+==============  ================  ===============  ==============
+0.1 ns          0.045 ns          49               13
+0.2 ns          0.090 ns          71               75
+0.3 ns          0.135 ns          83               138
+0.4 ns          0.180 ns          93               1,971
+0.5 ns          0.225 ns          107              5,876
+==============  ================  ===============  ==============
+
+Past 0.135 ns at the fast corner the scan links between neighbouring
+registers, which have no logic between them, fail hold by the thousand. The
+budget is therefore 0.300 ns at the slow corner, 0.200 ns at the typical
+corner and 0.135 ns at the fast corner, which keeps the repair to about 80
+setup and 140 hold endpoints. The clock-budget check holds every clock to
+it, and ``signoff`` holds the registers on port paths to its own limit.
+
+8.3 Scan chains
+---------------
+
+Every flop is scanned in eight chains stitched by placement: chains 0 to 6
+on ``clk`` and chain 7 on ``ring_clk``. No chain crosses a domain, and none
+ends on a synchronizer's first stage.
 
 The chains are stitched on the repaired placement, before the clock tree
 is built. The ``clk`` registers are cut into seven strips of equal count

@@ -317,6 +317,19 @@ foreach clock $clocks {
     }
 }
 
+# Skew budget of each corner, from the HTP specification (clock tree).
+array set skew_budget {slow 0.300 typ 0.200 fast 0.135}
+puts $report ""
+foreach clock $clocks {
+    set all_arrivals [lsort -real -index 0 [concat $arrivals($clock,registers) $arrivals($clock,macros)]]
+    if {[llength $all_arrivals] == 0} {
+        continue
+    }
+    set skew [expr {[lindex $all_arrivals end 0] - [lindex $all_arrivals 0 0]}]
+    puts $report [format "Budget    %-9s %6.3f ns, skew %6.3f ns, %s" $clock $skew_budget($corner) $skew \
+                      [expr {$skew <= $skew_budget($corner) ? "met" : "over"}]]
+}
+
 puts $report ""
 puts $report "Pins at the extremes"
 puts $report ""
