@@ -83,6 +83,7 @@ export CORE_AREA = $(shell awk 'BEGIN { print $(CORE_INSET), $(CORE_INSET), \
 export MACRO_SIDE_HALO     = 10
 
 export MAKE_TRACKS         = flow/tracks.tcl
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 export FASTROUTE_TCL       = flow/fastroute.tcl
 export POST_FLOORPLAN_TCL  = flow/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
