@@ -59,7 +59,9 @@ Timing, slow       ``htp_slow.lib``                  1.08 V, 125 C
 Timing, typical    ``htp_typ.lib``                   1.20 V, 25 C
 Timing, fast       ``htp_fast.lib``                  1.32 V, -40 C (SRAMs at their -55 C view)
 Netlist            ``htp.v``                         flat Verilog of ``htp``, no supply pins
-Parasitics         ``htp.spef``                      extracted RC of every signal net
+Parasitics         ``htp_slow.spef``,                extracted RC of every signal net, one file
+                   ``htp_typ.spef``,                 a corner
+                   ``htp_fast.spef``
 Constraints        ``constraints/htp_func.sdc``,     the block's own modes, each sourcing
                    ``constraints/htp_shift.sdc``     ``constraints/htp_common.sdc``
 =================  ================================  ============================================
@@ -76,8 +78,10 @@ them at 0, so scan shift is not in the models. VDD and VSS appear as plain
 inputs without arcs. The area attribute of the models (2,049,988 um2 in run
 r18) is not the outline, so chip area is taken from the abstract.
 
-The extraction rules hold one RC corner, so ``htp.spef`` serves all three
-timing corners. The netlist leaves out only the cells without a signal pin
+The extraction rules hold one RC corner. Each corner's SPEF is that
+extraction with its capacitance scaled as sign-off scales it: 1.12 at the
+slow corner, 1.00 at the typical and 0.88 at the fast. Time each corner
+with its own file, and load one corner a session. The netlist leaves out only the cells without a signal pin
 (fill), and keeps the antenna diodes, so that it matches the SPEF.
 
 3. Outline and pins
@@ -305,7 +309,7 @@ uncertainty and 5% derates to the nominal arcs. Functional mode needs
 both at 1.
 
 With the models, no path between ``clk`` and ``ring_clk`` inside a copy
-is visible at the chip. A flat chip run with ``htp.v`` and ``htp.spef``
+is visible at the chip. A flat chip run with ``htp.v`` and the corner's SPEF
 must carry the bounds of ``constraints/htp_common.sdc`` for every copy.
 There the crossings into each synchronizer's first stage and each FIFO head
 register are bounded to the shorter period with ``-ignore_clock_latency``
@@ -465,8 +469,17 @@ item stays open until it is.
   two or more copies placed together, abutted or not.
 * Any orientation other than R0. No DRC, LVS or timing run has used a
   mirrored or rotated copy.
-* The timing models against flat timing. The models have not been compared
-  with a timing run of ``htp.v`` and ``htp.spef`` at the same corner.
+* The timing models against flat timing at the chip. The models were
+  compared once with the block's own timing of ``htp.v`` and the corner's
+  SPEF, for one input and one output at the slow and fast corners (run
+  record "Timing models against the block's own timing", run r18's
+  database). The input arcs agreed within 0.1 ps. The clock-to-output arcs
+  were 41 ps (slow, late) and 48 ps (fast, early) later than the block's own
+  arrivals, since the model counts the constraints' output load twice and
+  has one table an edge, taken from the late path. A hold check at the chip
+  on a path that starts at a block output is therefore up to 48 ps
+  optimistic with the models: leave that margin on those paths, or time
+  them flat. Setup on them is pessimistic by about 40 ps.
 * Scan shift at the chip. The models carry no shift-mode arcs, and no chip
   shift timing has been run.
 * IR drop during a sustained pixel stream, the chip's own drop to the feed
