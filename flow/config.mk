@@ -141,6 +141,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_post.tcl
 
+# Branch balancing after the tree (flow/clock_balance.tcl, run r23)
+export CLOCK_BALANCE         ?= 0
+export CLOCK_MAX_WIRE_LENGTH ?= 600
+
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
