@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 export FLOW_VARIANT WORK_HOME NUM_CORES
 
-.PHONY: kit synth floorplan place scan cts route finish ci-place check-sdc check-layout check-floorplan \
+.PHONY: kit synth floorplan place scan cts route eco finish ci-place check-sdc check-layout check-floorplan \
         check-withdrawn print-placed-db place-report image route-estimate ir-sources check-sources clock-skew views clean-flow
 
 # ----------------------------------------------------------------------------
@@ -71,8 +71,21 @@ $(RESULTS)/3_7_place_scan.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/scan_
 cts: scan
 	$(ORFS) cts
 
+# The ECO stage repairs the routed database's last timing misses and writes
+# it as 5_2_eco.odb, then places the fill cells in place of the stock fill
+# step, which the last call finds up to date.
 route: cts
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory -f flow/Makefile $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) route
+
+eco: $(RESULTS)/5_3_fillcell.odb
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl
+	ECO_IN=$< ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUT=$(RESULTS)/5_2_eco.odb ECO_FILLED=$@ \
+	    ECO_REPORT=$(REPORTS) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || \
+	    { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
+	grep '^ECO' $(LOGS)/5_2_eco.log
 
 finish: route
 	$(ORFS) finish
