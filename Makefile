@@ -78,7 +78,7 @@ signoff:
 	$(FLOW) finish
 	status=0; \
 	$(FLOW) views || status=1; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D work=$(WORK_HOME) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
