@@ -16,7 +16,9 @@ hazards. Each finding below is a fault shown by a failing case. The plan was
 then fixed, and the HTP specification holds the result. Findings R1 to R11
 come from that review. Findings R12 to R15 came from a second reading of the
 plan, R16 to R19 from writing the specification, and R20 onward from the
-review of later floorplan and clock-tree changes (section 3).
+review of later floorplan and clock-tree changes (section 3). Of these, R29
+to R32 cover the clock step of the ECO stage and R33 to R36 the clock
+branch balancing option.
 
 2. Findings
 ===========
@@ -206,6 +208,15 @@ reports and short read-only OpenROAD queries. Runs r19 and r20 have no
 finished detailed route and no DRC, LVS, equivalence or sign-off run yet,
 so no finding below rests on those checks.
 
+Two later changes to the clock structure were worked through in the same
+way. The clock step of the ECO stage (findings R29 to R32) was checked on
+run r25's routed database before the stage and its database after it,
+each with the stage's own extracted SPEF, timed with the typical, slow and
+fast Liberty views of the cells and SRAMs. The clock branch balancing
+option (findings R33 to R36) was checked on run r23's tree database against
+run r22's, with placement parasitics, and on both runs' logs. Run r23
+stopped in global route, so nothing routed exists with the option.
+
 The findings are listed below. Severity is serious where a sign-off check
 stays or becomes missed, and minor where a margin, a document or a project
 check is off. It is none where the case was worked through without a
@@ -372,3 +383,126 @@ places are in um of the core.
        separate the short macro leaves from the moved branch buffers.
      - a completed global route with the candidate; sign-off of the full run
        that adopts it
+   * - R29
+     - serious
+     - The half-way buffer for ``u_ingress/line_count[6]`` does not bound
+       its wire. The register at (12.0, 249.5) hangs 985 um from
+       ``clkbuf_4_0_0_clk_regs`` at (785.8, 461.2). The half-way point
+       (398.9, 355.3) lies on ``lattice_b2_hi`` (x 0 to 416.6, y 266.4 to
+       457.8), so detailed placement moved ``eco_clock_buffer_17033`` 105.8
+       um north to (398.9, 461.2), on the far side of the macro from the
+       register. The buffer then drives about 600 um across the macro. The
+       pin stays at 161 ps (160 ps before), and its clock arrives 267 ps
+       later. The step reads no slew after its changes, so the miss is not
+       reported by it.
+     - Place the buffer on a legal site on the register's side of any macro
+       in between, near the register rather than half-way, and read the
+       typical slew of every targeted pin again after the step.
+     - sign-off clock slew check, clocks row of ``signoff/pending``
+   * - R30
+     - serious
+     - Skipping the SRAM clock pins leaves four of them over the limit.
+       ``clkbuf_leaf_3_clk`` (``sg13g2_buf_4``) at (415.7, 945.0) drives
+       the clock pins of ``lattice_b0_lo``, ``lattice_b0_hi``,
+       ``lattice_b1_lo`` and ``lattice_b1_hi`` at 186 to 187 ps after the
+       ECO (191 to 192 ps before), 311 ps at the slow corner. The reason
+       given in the script does not hold. Resizing the leaf adds no stage,
+       and in the SRAM Liberty at slow the clock-to-output delay rises with
+       clock slew (6.447 ns at 0.107 ns, 6.494 ns at 0.350 ns, 10 fF load).
+       These macros have the least read slack of the nine at slow after the
+       ECO (``lattice_b0_lo`` 0.031 ns, ``lattice_b0_hi`` 0.050 ns, the
+       others 0.337 to 1.191 ns).
+     - Resize leaves that drive SRAM clock pins to ``sg13g2_buf_8`` as for
+       registers, and include those pins in the slew check of the step.
+     - sign-off clock slew check; sign-off setup on the lattice read path
+   * - R31
+     - none
+     - The 0.2 ns slow-corner threshold could miss pins over 150 ps at the
+       typical corner. On the database before the ECO the ratio of slow to
+       typical slew at register clock pins over 80 ps is 1.40 to 1.66
+       (median 1.60), so 0.2 ns at slow matches 120 to 143 ps typical. Both
+       register pins over 150 ps (``u_lattice_banks/ring_owns`` at 235 ps,
+       ``u_ingress/line_count[6]`` at 160 ps) were among the 31 selected.
+       The other 29 were at 124 to 141 ps. No fault was found.
+     - None needed. The threshold errs on the safe side, at the cost of
+       changing 29 pins that were within the limit.
+     - none needed
+   * - R32
+     - none
+     - The resizes and buffers move clock arrivals at the typical corner.
+       The 26 registers on the four resized leaves come 59 to 73 ps
+       earlier. ``input_curve[0].knot_register[22].value[4]`` comes 71 ps
+       later behind its own buffer, 142 ps after its former leaf neighbours,
+       and ``ring_owns`` comes 184 ps later. The spread of ``clk`` changes
+       from 0.611 to 0.613 ns, set by other pins. At the fast corner with
+       the 5% derates, the least hold slack into or out of the 31 registers
+       is 0.050 ns after the ECO (paths from
+       ``input_curve[2].knot_register[27].value[6]``, 0.102 ns before). The
+       least setup slack at slow is 1.551 ns. The resized leaves drive 6 to
+       8 pins and each new buffer drives one, so no clock net exceeds the
+       fanout of 8. No antenna diode is on a clock net before or after the
+       ECO, and the stage's antenna check ended at 0 nets. No fault was
+       found.
+     - None needed.
+     - sign-off timing, electrical and antenna checks
+   * - R33
+     - minor
+     - The balancing target is a branch mean, but the ungated registers'
+       tree is delayed as one branch although it holds the latest registers.
+       The target is 3.039 ns at slow (``u_curve_green/segment_gate``). The
+       ungated tree's mean lies below it, so ``clkbuf_regs_0_clk`` gets two
+       stages (``clkbal_396229``, ``clkbal_406230``, 0.249 ns). Its 76
+       latest registers at the west edge move from 2.938 to 3.099 ns in run
+       r22 to 3.134 to 3.286 ns in run r23. The latest pin
+       (``u_lattice_address/out_sop``, 3.286 ns) then sets the remaining
+       spread of 0.503 ns.
+     - Delay no root whose latest sink already lies at or past the target,
+       and give the west leaves their own feed from the trunk before any
+       balancing.
+     - clock skew script at slow on the tree database
+   * - R34
+     - minor
+     - The 0.1 ns per stage is not what the chains give. In run r23's 137
+       chains of ``sg13g2_buf_4`` a stage takes 0.128 ns at slow (median,
+       0.119 to 0.198 ns), 0.080 ns at typical and 0.054 ns at fast. Stages
+       are counted as floor(lag / 0.1), so a branch 0.50 ns early gets five
+       stages, 0.64 ns at slow. At fast a stage keeps 0.42 of its slow
+       delay, while the tree's insertion delay keeps 0.46 to 0.50 (run r22:
+       0.995 against 2.170 ns, 1.557 against 3.099 ns). The ``clk`` spread
+       at fast is 0.292 ns against 0.135 ns, 2.2 times the budget, where at
+       slow it is 1.7 times (0.503 against 0.300 ns).
+     - Count stages from the delay of the chosen cell at its own load, and
+       judge the result at the fast corner as well as at slow.
+     - clock skew script at slow and fast on the tree database
+   * - R35
+     - minor
+     - Chains at a gate stay at the gate (the five-stage chains spread over
+       at most 20 um), but the leaf pass places its chain at the mean of
+       the instance origins, which for a macro is a corner, not its clock
+       pin. For ``lattice_b2_hi`` and ``lattice_b3_hi`` (MX, clock pins on
+       the top edge at y 457.8) the chain ``clkbal_2696459``,
+       ``clkbal_2706460``, ``clkbal_2716461`` is placed at (205.4 to 213.1,
+       249.5), below the macros, while its driver ``delaybuf_65_clk`` is at
+       (432.5, 461.2). Both wires cross the 191 um of the macro, where only
+       Metal5 runs. The last stage takes 0.227 ns with placement
+       parasitics, and the two macro clocks move from 2.605 and 2.601 ns to
+       3.158 and 3.188 ns at slow.
+     - Place leaf chains at the mean of the clock pin positions, and keep
+       them off macro footprints.
+     - clock skew script on the tree database
+   * - R36
+     - open
+     - The run r23 record's account of GRT-0116 fits the log, but one
+       difference from run r22 is left out. Run r23's hold repair at global
+       route gave 10 GRT-0304 warnings ("Fail to restore routing segments
+       from guides") on five signal nets (``u_config_regs/_04021_``,
+       ``u_config_regs/_06463_``, ``u_error_buffer/queue_head_d``,
+       ``u_ring_bridge/_0262_``, ``u_ring_bridge/_0264_``) just before the
+       failing incremental pass. Its setup repair also removed 2 buffers.
+       Run r22's log has neither. The first global route had no overflow in
+       either run (demand 457,802 against 455,074). It is not shown that
+       these nets cause the congestion, because the failing pass wrote no
+       congestion report and no database.
+     - Run global route on run r23's tree database with congestion allowed
+       in the incremental pass, so that the congested area is written.
+     - a completed global route with the option

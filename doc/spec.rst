@@ -639,6 +639,15 @@ the channels and cut the worst slew at placement from 0.44 to 0.11 ns (run
 r17), but global route's hold repair then stalled at the lattice macros'
 data inputs (runs r17 and r20).
 
+The ECO stage on the routed block repairs the tree's last slow pins. A
+``sg13g2_buf_4`` leaf whose registers see 0.2 ns or more of clock slew at
+the slow corner becomes a ``sg13g2_buf_8``, and a register more than 300 um
+from its leaf gets a ``sg13g2_buf_4`` half-way along the wire (run r25:
+four leaves and three registers). The SRAM clock pins are left as the tree
+builds them, since a later SRAM clock delays the lattice read path, which
+binds. Balancing the gated branches after the tree (``CLOCK_BALANCE``,
+run r23) is an option of the flow and is off.
+
 8.2 Skew budget
 ---------------
 
