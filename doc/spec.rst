@@ -644,8 +644,8 @@ The ECO stage on the routed block repairs the tree's last slow pins. A
 the slow corner becomes a ``sg13g2_buf_8``, and a register more than 300 um
 from its leaf gets a ``sg13g2_buf_4`` half-way along the wire (run r25:
 four leaves and three registers). The SRAM clock pins are left as the tree
-builds them, since a later SRAM clock delays the lattice read path, which
-binds. Balancing the gated branches after the tree (``CLOCK_BALANCE``,
+builds them, and four of them stay at 186 ps of clock slew at the typical
+corner (design review, finding R30). Balancing the gated branches after the tree (``CLOCK_BALANCE``,
 run r23) is an option of the flow and is off.
 
 8.2 Skew budget
