@@ -197,35 +197,34 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delays of run r18 are listed below, in ns from the clock pin
+The insertion delays of run r25 are listed below, in ns from the clock pin
 to the register clock pins. The model columns are the shortest and longest
-clock tree paths of the timing models, with an ideal transition at the pin,
-and are what the chip's tools see. The register columns are the earliest
-and latest of the latest arrivals at the registers, from ``make
-clock-skew``, which drives the pin with ``sg13g2_buf_4`` as sign-off does.
-The mean is sign-off's mean arrival, from which the port budgets of section
-6 count. A timing session on the database of run r18 put the latest
-register at 2.633 ns with an ideal pin and at 2.859 ns with the driver at
-the slow corner, so the two sets differ by the driving cell.
+clock tree paths of the timing models (rising edge), with an ideal
+transition at the pin, and are what the chip's tools see. The register
+columns are the earliest and latest of the latest arrivals at the
+registers, from ``make clock-skew``, which drives the pin with
+``sg13g2_buf_4`` as sign-off does, so the two sets differ by the driving
+cell. The port budgets of section 6 count from the mean arrival at the
+registers, which the constraints compute from the database at each run.
 
-============  ======  =========  =========  =============  =============  ==========
-Clock         Corner  Model min  Model max  Registers min  Registers max  Mean
-============  ======  =========  =========  =============  =============  ==========
-``clk``       slow    1.845      2.633      2.119          2.859          2.598
-``clk``       typ     1.206      1.748      1.375          1.853          1.624
-``clk``       fast    0.835      1.231      0.943          1.273          1.081
-``ring_clk``  slow    0.722      0.847      0.950          1.055          1.007
-``ring_clk``  typ     0.469      0.562      0.609          0.687          0.629
-``ring_clk``  fast    0.328      0.395      0.413          0.469          0.414
-============  ======  =========  =========  =============  =============  ==========
+============  ======  =========  =========  =============  =============
+Clock         Corner  Model min  Model max  Registers min  Registers max
+============  ======  =========  =========  =============  =============
+``clk``       slow    1.926      2.994      2.139          3.102
+``clk``       typ     1.213      1.854      1.367          1.981
+``clk``       fast    0.823      1.237      0.936          1.356
+``ring_clk``  slow    0.770      1.058      1.012          1.275
+``ring_clk``  typ     0.494      0.673      0.652          0.822
+``ring_clk``  fast    0.341      0.461      0.447          0.565
+============  ======  =========  =========  =============  =============
 
-The nine macro clock pins arrive between 2.261 and 2.624 ns at the slow
-corner, 1.461 and 1.685 ns at the typical corner and 1.021 and 1.180 ns at
-the fast corner (run r18, with the driver). Sign-off found every port
-register within 0.199 ns of the mean on ``clk`` (74 registers) and within
-0.039 ns on ``ring_clk`` (20 registers) at the slow corner. Run r18 routed
-with one detailed pass and still has routing violations, so these figures
-can move.
+The nine macro clock pins arrive between 2.656 and 2.967 ns at the slow
+corner, 1.688 and 1.898 ns at the typical corner and 1.151 and 1.290 ns at
+the fast corner (run r25, with the driver). The spread of ``clk`` over all
+its registers and macros (0.964 ns at slow, 0.613 at typical, 0.420 at fast)
+is over the specification's skew budget, so a chip path between a copy's
+registers and another block's must be timed with these arrivals rather
+than with one insertion delay.
 
 6. Port timing
 ==============
