@@ -117,8 +117,19 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 puts "ECO: [llength $slow_clock_pins] register clock pins over 0.2 ns of slew"
 
 if {$setup >= $setup_margin && $hold >= $hold_margin && $drv == 0 && [llength $slow_clock_pins] == 0} {
+    # The extraction above has dropped the wires' patches, so the routed
+    # database is copied and filled in a session of its own.
     puts "ECO: nothing to repair"
-    write_db $::env(ECO_OUT)
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    set script [open $::env(ECO_REPORT)/eco_fill.tcl w]
+    puts $script "read_db $::env(ECO_OUT)"
+    puts $script "filler_placement {$::env(FILL_CELLS)}"
+    puts $script "check_placement"
+    puts $script "global_connect"
+    puts $script "write_db $::env(ECO_FILLED)"
+    close $script
+    exec openroad -no_init -exit $::env(ECO_REPORT)/eco_fill.tcl >@ stdout 2>@ stderr
+    exit 0
 } else {
     # Cells as they stand before repair, to find the nets that change.
     set before [dict create]
@@ -249,9 +260,6 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $drv == 0 && [llength $s
     set drc_count [detailed_route_num_drvs]
     puts "ECO: router violations $drc_count, antenna nets $antenna_nets"
     write_db $::env(ECO_OUT)
-
-    extract_corners after
-    timing_summary after
 }
 
 # ----------------------------------------------------------------------------
@@ -262,3 +270,11 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $::env(ECO_FILLED)
+
+# Extraction drops the router's patches (min-area fills) from the wires, so
+# it comes after the last database is written (run r25's sign-off found
+# 9,816 min-area faults where the filled database had been written after it).
+if {[info exists before]} {
+    extract_corners after
+    timing_summary after
+}
