@@ -17,27 +17,39 @@ given in the HTP specification and the HTP interface specification, and the
 macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
-Every figure in these notes names the flow run that produced it. The main
-figures of run r18, the last full run, are listed below.
+Every figure in these notes names the flow run that produced it. Run r25
+took the routed database of run r22 (commit f8677e3, whose flow up to
+routing is that of commit a67cba0) through an ECO stage, which repaired
+timing on the extracted block and routed it again, and then through fill,
+GDS, the views and sign-off. Its main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
 ==========================  ==============================  =====================
-Outline                     1,823 x 1,216 um                r18, commit fd87a51
-Logic cells, synthesized    46,774                          r18, commit fd87a51
-Flip-flops                  6,219, all scanned              r18, commit fd87a51
-Clock gates                 96 ``sg13g2_slgcp_1``           r18, commit fd87a51
-Standard-cell area, placed  887,604 um2                     r18, commit fd87a51
-Macro area                  901,705 um2                     r18, commit fd87a51
-Power, workload             24.66 mW at the typical corner  r18, commit fd87a51
-Sign-off verdict            SIGNOFF OPEN                    r18, commit fd87a51
+Outline                     1,823 x 1,216 um                r25, commit a67cba0
+Logic cells, synthesized    46,775                          r25, commit a67cba0
+Flip-flops                  6,219, all scanned              r25, commit a67cba0
+Clock gates                 96 ``sg13g2_slgcp_1``           r25, commit a67cba0
+Standard-cell area, placed  864,912 um2, fill excluded      r25, commit a67cba0
+Macro area                  901,705 um2                     r25, commit a67cba0
+Power, workload             22.58 mW at the typical corner  r25, commit a67cba0
+Sign-off verdict            none, run stopped               r25, commit a67cba0
 ==========================  ==============================  =====================
 
-The block is not signed off. The routed database of run r18 keeps 15,821
-routing violations, 2,274 LVS shorts (one of them between VDD and VSS),
-6,506 DRC markers and 9 antenna violations, and misses setup by 2.396 ns
-at the slow corner. The run's record traces these to a detailed route that
-stops after one pass. Its views serve chip floorplanning, grid planning and
+The block is not signed off. The sign-off of run r25 was stopped without a
+verdict once its routing check had failed with 9,824 violations (9,816
+minimum-area faults on Metal2 to Metal4 and 8 Metal2 spacing faults). The
+ECO stage had written the filled database after an extraction that drops
+the router's patches. The checks that had ended by then found setup
+missed by 0.380 ns at the slow corner (5 endpoints, worst from the
+interpolator's output into the black linearization curve), 110 pins over
+the slew limit and 10 over the capacitance limit at the slow corner, two
+macro data pins over the slew limit at the typical and fast corners, and
+one register clock pin at 160 ps of slew at the typical corner against
+150 ps. Hold, antennas, IR drop and power passed. DRC and LVS were not
+judged in run r25. The skew of ``clk`` is over the specification's budget
+(section 5), and the views committed under ``views/`` are still those of
+run r18. The views of run r25 serve chip floorplanning, grid planning and
 boundary timing, and its GDS must not be taped out.
 
 2. Views
@@ -75,8 +87,8 @@ The inputs are modelled without a driving cell, and the setup and hold
 values are single numbers taken at an ideal transition on the pin.
 ``scan_en`` and ``scan_mode`` have no arcs, because functional mode holds
 them at 0, so scan shift is not in the models. VDD and VSS appear as plain
-inputs without arcs. The area attribute of the models (2,049,988 um2 in run
-r18) is not the outline, so chip area is taken from the abstract.
+inputs without arcs. The area attribute of the models (2,040,463 um2 in run
+r25) is not the outline, so chip area is taken from the abstract.
 
 The extraction rules hold one RC corner. Each corner's SPEF is that
 extraction with its capacitance scaled as sign-off scales it: 1.12 at the
@@ -92,7 +104,7 @@ south-west corner. The core, where every cell and macro sits, is inset to
 x 20.16 to 1,802.88 and y 22.68 to 1,194.48 um. Each interface has one edge,
 and the data flows from west to east.
 
-The pins of run r18 are listed below by edge, as its routed database holds
+The pins of run r25 are listed below by edge, as its routed database holds
 them. Each pin is a 0.2 um wide rectangle, 0.8 um long, that touches the
 die edge. Positions are pin centres in um, and the ports are given in order
 from the first position to the last.
@@ -127,7 +139,7 @@ periphery and array supplies are joined to VDD inside the block. The supply
 pins are the block's TopMetal1 straps, which run north to south over the
 whole core. Nothing is drawn on TopMetal2.
 
-The straps of run r18 are listed below. They are 2.2 um wide, and straps of
+The straps of run r25 are listed below. They are 2.2 um wide, and straps of
 the two nets alternate every 37.8 um. One VSS strap reaches y 1,195.11 um.
 
 =====  =====  ===============================  =================  ==========
@@ -162,22 +174,23 @@ at 1.2 V, from the chip's supply to any cell of the block. The drop of the
 chip's grid up to the feed points and the drop of the block from the feed
 points to its cells add, so the chip's grid may use only what the block
 leaves. Sign-off measures the block's share with ideal supplies at the feed
-points of section 4.2. The shares of run r18 are listed below.
+points of section 4.2. The shares of run r25 are listed below.
 
 =====  ================  ===========  ========================  ===================
 Rail   Block drop        Share of 3%  Left for the chip's grid  Run
 =====  ================  ===========  ========================  ===================
-VDD    1.10 mV (0.091%)  3.0%         34.9 mV (2.909%)          r18, commit fd87a51
-VSS    1.81 mV (0.151%)  5.0%         34.2 mV (2.849%)          r18, commit fd87a51
+VDD    0.98 mV (0.081%)  2.7%         35.0 mV (2.919%)          r25, commit a67cba0
+VSS    1.35 mV (0.113%)  3.8%         34.6 mV (2.887%)          r25, commit a67cba0
 =====  ================  ===========  ========================  ===================
 
 The block's drop was computed from its average power over the whole
-workload run of the testbench (24.66 mW at the typical corner, 20.5 mA).
-Pixels flow during 23% of that run, and the rest is reset, enumeration and
-the configuration and lattice load over the ring. The drop during a
-sustained pixel stream is therefore larger and has not been computed, so
-the chip's grid should not be planned on the whole remainder. The chip's
-own drop to the feed points carries the current of all six copies.
+workload run of the testbench (22.58 mW at the typical corner, 18.8 mA, in
+run r25). Pixels flow during 23% of that run, and the rest is reset,
+enumeration and the configuration and lattice load over the ring. The drop
+during a sustained pixel stream is therefore larger and has not been
+computed, so the chip's grid should not be planned on the whole remainder.
+The chip's own drop to the feed points carries the current of all six
+copies.
 
 5. Clocks
 =========
@@ -261,7 +274,7 @@ assertion is asynchronous.
 6.2 Boundary timing of the models
 ---------------------------------
 
-The arcs of the timing models of run r18 are summarized below, in ns
+The arcs of the timing models of run r25 are summarized below, in ns
 relative to the block's clock pin, with outputs at a 20 fF load. Setup and
 hold are the largest over the ports of each row, and clock-to-output is
 given as the smallest and largest.
@@ -269,25 +282,26 @@ given as the smallest and largest.
 =================  ===============  ============  ============  ============
 Ports              Arc              Slow          Typical       Fast
 =================  ===============  ============  ============  ============
-``rgb_*`` inputs   setup            -0.737        -0.530        -0.431
-``rgb_*`` inputs   hold             1.074         0.747         0.564
-``rgb_ready``      clock to output  3.05 to 3.07  1.98 to 1.99  1.40
-``dot_*`` outputs  clock to output  3.05 to 3.36  1.95 to 2.14  1.34 to 1.46
-``dot_ready``      setup            2.575         1.552         0.934
-``dot_ready``      hold             1.633         1.061         0.761
-``ring_in_*``      setup            0.310         0.172         0.089
-``ring_in_*``      hold             -0.133        -0.062        -0.030
-``ring_out_*``     clock to output  1.33 to 1.44  0.86 to 0.92  0.59 to 0.63
+``rgb_*`` inputs   setup            -0.948        -0.613        -0.446
+``rgb_*`` inputs   hold             1.244         0.788         0.539
+``rgb_ready``      clock to output  3.37 to 3.39  2.11 to 2.13  1.43 to 1.44
+``dot_*`` outputs  clock to output  3.06 to 3.36  1.91 to 2.08  1.29 to 1.39
+``dot_ready``      setup            1.957         1.086         0.606
+``dot_ready``      hold             1.370         0.864         0.599
+``ring_in_*``      setup            0.103         0.048         0.012
+``ring_in_*``      hold             0.083         0.066         0.049
+``ring_out_*``     clock to output  1.56 to 1.67  0.99 to 1.06  0.67 to 0.71
 =================  ===============  ============  ============  ============
 
 The clock-to-output delays include the block's insertion delay, and the
 hold values of the ``clk`` inputs are large for the same reason. With the mean arrival of
 section 5 as the outside's edge, these nominal arcs fall inside the budgets
 of section 6.1 at every corner, before the chip's uncertainty and derates.
-For example, ``dot_ready`` may arrive 7.13 ns after the clock edge at the
-pin at the slow corner, where its budget lets it arrive at 6.50 ns
-(2.598 + 3.9). The smallest room is on the hold side of ``ring_out_*`` at
-the fast corner, 0.59 ns against a mean arrival of 0.41 ns.
+For example, ``dot_ready`` may arrive 7.75 ns after the clock edge at the
+pin at the slow corner, where its budget lets it arrive at 6.56 ns
+(2.658 + 3.9). The smallest room is on the hold side of the ``dot_*``
+outputs at the fast corner, 1.29 ns against a mean arrival of 1.15 ns, and
+``ring_out_*`` follows with 0.67 ns against 0.53 ns.
 
 6.3 Constraints at the chip
 ---------------------------
@@ -359,7 +373,7 @@ func    0            0              clocks at their functional periods
 shift   1            1              both clocks at 40 ns, both reset ports held high
 ======  ===========  =============  =================================================
 
-The chains of run r18 are listed below. A shift passes from ``scan_in[i]``
+The chains of run r25 are listed below. A shift passes from ``scan_in[i]``
 to ``scan_out[i]`` in exactly as many edges of the chain's clock as the
 chain has registers, without inversion. ``make scan-shift`` flushed a
 pattern through all eight chains of the final netlist of run r18, and the
@@ -397,11 +411,11 @@ the HTP memory map, section 2. Their halos lie inside the core and ask
 nothing of the chip.
 
 The routed block also uses the margin between core and die edge. Apart
-from the pins and the wires that join them, the GDS of run r18 has signal
-wires on Metal2 to Metal5 as close as 0.28 um to the south edge, 0.30 um to
-the east edge, 9.9 um to the west edge and 13.4 um to the north edge.
-Metal1, the wells and the devices stay at least 19.8 um inside every
-edge.
+from the pins and the nets that join them to the logic, the final
+database of run r25 has signal wires on Metal2 to Metal5 as close as
+2.42 um to the south edge, 19.06 um to the east edge, 1.82 um to the west
+edge and 16.38 um to the north edge. In the GDS of run r25, Metal1, the
+wells and the devices stay at least 19.8 um inside every edge.
 
 The abstract carries no antenna values, so the chip's router cannot judge
 the antenna ratio of a net that joins a block pin. The chip must protect
@@ -432,11 +446,11 @@ the matrix size, so every copy continues its neighbour's matrix with a
 column phase of 0.
 
 The ring between two copies is a path from one copy's ``ring_out_*`` to the
-next copy's ``ring_in_*``. With the models of run r18 at a 20 fF load it
-takes at most 1.44 ns of clock-to-output and 0.31 ns of setup at the slow
-corner, which leaves 18.25 ns of the 20 ns period for the wire and the
+next copy's ``ring_in_*``. With the models of run r25 at a 20 fF load it
+takes at most 1.67 ns of clock-to-output and 0.10 ns of setup at the slow
+corner, which leaves 18.22 ns of the 20 ns period for the wire and the
 clock skew between the copies. At the fast corner the shortest
-clock-to-output (0.59 ns) exceeds the hold (-0.03 ns) by 0.62 ns, which
+clock-to-output (0.67 ns) exceeds the hold (0.05 ns) by 0.62 ns, which
 bounds how much later ``ring_clk`` may reach the receiving copy than the
 sending one, before the chip's hold uncertainty.
 
@@ -488,6 +502,6 @@ item stays open until it is.
   the ring timing between copies rests on the model figures of section
   10.1 without chip wires.
 * Gate-level simulation with delays. The testbench ran on the final
-  netlist of run r18 without cell or wire delays, and no simulation with
+  netlist of run r25 without cell or wire delays, and no simulation with
   extracted delays has been run.
 * Antenna ratios of nets that join a block pin at the chip.

@@ -11,7 +11,7 @@ failed ones too. Slacks are at the slow corner (setup) and the fast corner
 (hold), with 5% derates and the specification's uncertainty, after the
 flow's timing repair: with placement parasitics and ideal clocks up to run
 r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21
-and r23, and extracted by sign-off in runs r14, r18, r22 and r25. Overflow
+and r23, and extracted by sign-off in runs r14, r18, r22, r25 and r26. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -39,9 +39,10 @@ r18    fd87a51  GDS and sign-off     -2.396    -144.5    -0.019     0         15
 r19    73ad9ec  detailed route, 5    -2.144    not read  -0.342     0         0        860,393
 r20    73ad9ec  global route, stop   none      none      -0.035     0         none     not read
 r21    bf67472  global route         +0.003    0.000     +0.050     0         none     not read
-r22    f8677e3  GDS and sign-off     -0.480    not read  -0.043     0         0        @@R22AREA
+r22    f8677e3  GDS and sign-off     -0.480    not read  -0.043     0         0        862,693
 r23    45cad16  global route, stop   none      none      +0.050     failed    none     not read
-r25    a67cba0  ECO, GDS, sign-off   @@        @@        @@         0         @@       @@
+r25    a67cba0  ECO, sign-off, stop  -0.380    -0.917    met        0         9,824    not read
+r26    aad85a3  GDS and sign-off     @@        @@        @@         0         @@       @@
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -52,12 +53,16 @@ global route's slacks and the router's count after their last pass, and
 runs r14 and r18 the count of sign-off's routing check. Runs r16 and r17
 ran with hook settings outside their commit, described in their record.
 Run r19's slacks come from the flow's own extraction of its routed
-database (record r19), and r19's area is that of global route. Run r20 was
+database (record r19), and r19's area is that of global route. Run r22's
+area is its final report's design area less the macros. Run r20 was
 stopped in global route's hold repair, and run r21 was lost in detailed
 routing with the machine. Run r23 stopped when global route's incremental
 pass after repair ended with congestion. Run r24, a clean-checkout ``make
 signoff`` of commit a67cba0, was stopped in global route once its
 databases up to the tree had matched run r22's byte for byte, and run r25
-took run r22's routed database through the ECO stage and the rest of
-``make signoff`` at commit a67cba0 (record r25). runs/signoff.csv holds
-the main figures of run r25, written by ``signoff run --record``.
+took run r22's routed database through the ECO stage at commit a67cba0;
+its sign-off was stopped once the routing check had found the router's
+patches dropped from the filled database (record r25). Run r26 filled run
+r25's ECO database again as commit aad85a3 does and ran the rest of ``make
+signoff`` (record r26). runs/signoff.csv holds the main figures of run
+r26, written by ``signoff run --record``.

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. r25_signoff.rst : ECO stage on the routed block, and sign-off
+.. r25_signoff.rst : ECO stage on the routed block, first sign-off
 .. ----------------------------------------------------------------------------
 
-=========================================
-r25: the ECO stage, and the closing run
-=========================================
+=============================================
+r25: the ECO stage, and its first sign-off
+=============================================
 
 1. Run
 ======
@@ -57,13 +57,49 @@ was stopped. Run r19's database had stopped the router with DRT-1010 on the
 kept wires into the macro and port pins. Routing the whole block again
 costs about as long as the route stage.
 
-Hold and the clock pins were closed by the stage. Setup was met by repair
-before routing (+0.050 ns in repair's own estimate) and missed again after
-it. The buffers that repair put on the lattice read path and on the slow
-nets had placement-estimated wires, and the router laid them around the
-lattice block.
+Hold was closed by the stage, and the clock slew of two of the three far
+registers (the third's buffer fell on a lattice macro, design review
+finding R29). Setup was met by repair before routing (+0.050 ns in repair's
+own estimate) and missed again after it, on other endpoints than before
+(section 3). Which wires came out longer than repair's estimate was not
+traced.
 
 3. Sign-off
 ===========
 
-@@SIGNOFF
+The first sign-off of the run judged ``build/flow`` rather than the run's
+build folder, because ``make signoff`` did not pass its ``WORK_HOME`` to
+``signoff run``; commit f15b9fb passes it. The second judged the run's
+database and was stopped once its routing check had failed::
+
+    FAIL  routing      5 of 9 items passed, 911 s
+          fail rules/Min_Area/Metal2: 7469
+          fail rules/Min_Area/Metal3: 1759
+          fail rules/Min_Area/Metal4: 588
+          fail rules/Metal_Spacing/Metal2: 8
+          note: no wire has a patch: extract_parasitics drops them, so
+          write the database and the DEF before it
+
+The ECO stage had written its routed database before its second
+extraction, but the filled database after it, and the fill is what the
+rest of the flow reads. Commit aad85a3 writes both before the extraction.
+The checks that had ended by then gave these results, which hold for run
+r26 too, since its routed database is the same.
+
+.. code-block:: text
+
+   antenna     passed
+   slack       func setup -0.380 ns at slow, 5 endpoints, worst
+               u_tetra_interp/out_inks[31] to u_curve_black/knot_low[6];
+               hold met at every corner in both modes
+   electrical  110 pins over the slew limit at slow (worst 3.902 ns against
+               2.507 at u_threshold_matrix/_09969_/B), 10 over capacitance
+               (worst 359.3 fF), lattice_b3_lo/b3_hi A_DIN[9] over the slew
+               limit at typical (0.621 ns against 0.476) and fast
+   clocks      u_ingress/line_count[6] at 160.4 ps at typical, against 150
+   ir, power   passed
+
+Sign-off's extraction read setup 0.214 ns better than the stage's own
+(-0.380 against -0.594 ns), and the lattice read path, run r22's worst,
+no longer missed. Run r26 fills the stage's routed database again and
+signs it off.
