@@ -63,11 +63,13 @@ done but the verdict, the goals, the faults and the record, when another
 run's processes were stopped; the figures below are those it had printed.
 Routing, antenna and LVS passed, and their rows in ``signoff/pending``,
 which still described run r18, failed as rows under which nothing fails.
-The DRC decks had finished: the main and extra decks found nothing but the
-260 NW.b1 markers that lie inside the SRAM layouts, which sign-off does not
-count (record "r18: where the wells, via and short faults came from", section 1),
-so run r18's 6,506 markers, its four NW.b1 strips at the macro pin edges
-included, are gone. The classes that missed are listed below.
+The DRC decks for the wells, the front end and five of the six extra-rule
+parts had finished and found nothing but the 260 NW.b1 markers that lie inside the
+SRAM layouts, which sign-off does not count (record "r18: where the wells,
+via and short faults came from", section 1), so run r18's four NW.b1 strips
+at the macro pin edges are gone. The back-end deck was stopped while it
+checked M2.b, and the first extra-rule part with it, so run r22 has no
+Metal2 spacing figure. The classes that missed are listed below.
 
 .. code-block:: text
 

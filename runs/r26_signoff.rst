@@ -34,4 +34,29 @@ compared them.
 4. Worst paths
 ==============
 
-@@PATHS
+The worst slack of each mode and corner, in ns, from sign-off's timing
+reports (``timing/MODE/CORNER/sta.tsv``), with the worst path of the
+``clk`` group from ``setup.rpt`` and ``hold.rpt``, is listed below.
+
+=====  ======  =======  =====  ===============================================
+Mode   Corner  Setup    Hold   Worst paths (setup; hold)
+=====  ======  =======  =====  ===============================================
+func   slow    -0.380   0.213  u_tetra_interp/out_inks[31] to u_curve_black
+                               knot registers; u_curve_red/out_eol to
+                               u_curve_red/out_value[1]
+func   typ     +2.649   0.128  dot_ready to u_egress/port_word[18]; a scan
+                               link between two ink-curve knot registers
+func   fast    +3.736   0.066  dot_ready to u_egress/port_word[18]; a scan
+                               link between two input-curve knot registers
+shift  slow    +19.670  0.213  dot_ready to u_egress/port_word[18]; as func
+shift  typ     +23.943  0.128  as at slow; as func
+shift  fast    +26.362  0.066  as at slow; as func
+=====  ======  =======  =====  ===============================================
+
+Five endpoints miss setup in the function mode at the slow corner, by
+0.917 ns in all. The worst path leaves ``u_tetra_interp/out_inks[31]`` at
+3.54 ns, passes a chain of eight gates of the curve-segment search, then a
+select net that fans out through ``sg13g2_buf_16``, ``sg13g2_buf_4`` and
+``sg13g2_buf_2`` cells (``fanout*`` and ``rebuffer*``, 0.16 to 0.52 ns a
+stage) to the knot registers.
+
