@@ -20,37 +20,35 @@ and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 Every figure in these notes names the flow run that produced it. Run r25
 took the routed database of run r22 (commit f8677e3, whose flow up to
 routing is that of commit a67cba0) through an ECO stage, which repaired
-timing on the extracted block and routed it again, and then through fill,
-GDS, the views and sign-off. Its main figures are listed below.
+timing on the extracted block and routed it again. Run r26 filled that
+routed database, wrote the GDS and the views and ran sign-off (commit
+aad85a3). Figures read from the routed database or its netlist are the
+same in both runs. The main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
 ==========================  ==============================  =====================
-Outline                     1,823 x 1,216 um                r25, commit a67cba0
+Outline                     1,823 x 1,216 um                r26, commit aad85a3
 Logic cells, synthesized    46,775                          r25, commit a67cba0
-Flip-flops                  6,219, all scanned              r25, commit a67cba0
+Flip-flops                  6,219, all scanned              r26, commit aad85a3
 Clock gates                 96 ``sg13g2_slgcp_1``           r25, commit a67cba0
 Standard-cell area, placed  864,912 um2, fill excluded      r25, commit a67cba0
 Macro area                  901,705 um2                     r25, commit a67cba0
-Power, workload             22.58 mW at the typical corner  r25, commit a67cba0
-Sign-off verdict            none, run stopped               r25, commit a67cba0
+Power, workload             22.6 mW at the typical corner   r26, commit aad85a3
+Sign-off verdict            SIGNOFF OPEN                    r26, commit aad85a3
 ==========================  ==============================  =====================
 
-The block is not signed off. The sign-off of run r25 was stopped without a
-verdict once its routing check had failed with 9,824 violations (9,816
-minimum-area faults on Metal2 to Metal4 and 8 Metal2 spacing faults). The
-ECO stage had written the filled database after an extraction that drops
-the router's patches. The checks that had ended by then found setup
-missed by 0.380 ns at the slow corner (5 endpoints, worst from the
-interpolator's output into the black linearization curve), 110 pins over
-the slew limit and 10 over the capacitance limit at the slow corner, two
-macro data pins over the slew limit at the typical and fast corners, and
-one register clock pin at 160 ps of slew at the typical corner against
-150 ps. Hold, antennas, IR drop and power passed. DRC and LVS were not
-judged in run r25. The skew of ``clk`` is over the specification's budget
-(section 5), and the views committed under ``views/`` are still those of
-run r18. The views of run r25 serve chip floorplanning, grid planning and
-boundary timing, and its GDS must not be taped out.
+The block is not signed off. Sign-off of run r26 passed routing, antenna,
+DRC, LVS, IR drop and power, and hold at every corner in both modes. It
+found setup missed by 0.380 ns at the slow corner (5 endpoints, worst from
+the interpolator's output into the black linearization curve), 110 pins
+over the slew limit and 10 over the capacitance limit at the slow corner,
+two macro data pins over the slew limit at the typical and fast corners,
+and one register clock pin at 160 ps of slew at the typical corner against
+150 ps. The skew of ``clk`` is over the specification's budget (section 5).
+The views committed under ``views/`` are run r26's. They serve chip
+floorplanning, grid planning and boundary timing, and the GDS must not be
+taped out.
 
 2. Views
 ========

@@ -42,7 +42,7 @@ r21    bf67472  global route         +0.003    0.000     +0.050     0         no
 r22    f8677e3  GDS and sign-off     -0.480    not read  -0.043     0         0        862,693
 r23    45cad16  global route, stop   none      none      +0.050     failed    none     not read
 r25    a67cba0  ECO, sign-off, stop  -0.380    -0.917    met        0         9,824    not read
-r26    aad85a3  GDS and sign-off     @@        @@        @@         0         @@       @@
+r26    aad85a3  GDS and sign-off     -0.380    -0.917    +0.066     0         0        864,914
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
