@@ -2,9 +2,9 @@
 .. r21_layer_rc.rst : estimates with the fitted layer capacitances
 .. ----------------------------------------------------------------------------
 
-=============================================
+==============================================
 r21: global route with the fitted capacitances
-=============================================
+==============================================
 
 1. What changed
 ===============
