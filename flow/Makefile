@@ -71,9 +71,11 @@ $(RESULTS)/3_7_place_scan.odb: $(RESULTS)/3_6_place_repair_timing.odb flow/scan_
 cts: scan
 	$(ORFS) cts
 
-# The ECO stage repairs the routed database's last timing misses and writes
-# it as 5_2_eco.odb, then places the fill cells in place of the stock fill
-# step, which the last call finds up to date.
+# The ECO stage repairs the routed database's last timing and electrical
+# misses in two rounds, each timed on its own extraction of the round
+# before: 5_2_eco_1.odb, then 5_2_eco.odb, which the second round also
+# fills in place of the stock fill step, so that the last call finds it up
+# to date. A round with nothing to repair copies its input.
 route: cts
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory -f flow/Makefile $(RESULTS)/5_3_fillcell.odb
@@ -82,10 +84,14 @@ route: cts
 eco: $(RESULTS)/5_3_fillcell.odb
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl
-	ECO_IN=$< ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUT=$(RESULTS)/5_2_eco.odb ECO_FILLED=$@ \
-	    ECO_REPORT=$(REPORTS) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || \
-	    { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
-	grep '^ECO' $(LOGS)/5_2_eco.log
+	ECO_IN=$< ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUT=$(RESULTS)/5_2_eco_1.odb ECO_TAG=eco_1 \
+	    ECO_REPORT=$(REPORTS) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco_1.log 2>&1 || \
+	    { tail -20 $(LOGS)/5_2_eco_1.log; exit 1; }
+	grep '^ECO' $(LOGS)/5_2_eco_1.log
+	ECO_IN=$(RESULTS)/5_2_eco_1.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUT=$(RESULTS)/5_2_eco.odb ECO_FILLED=$@ \
+	    ECO_TAG=eco_2 ECO_REPORT=$(REPORTS) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco_2.log 2>&1 || \
+	    { tail -20 $(LOGS)/5_2_eco_2.log; exit 1; }
+	grep '^ECO' $(LOGS)/5_2_eco_2.log
 
 finish: route
 	$(ORFS) finish

@@ -3,18 +3,34 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: openroad -no_init -exit flow/eco.tcl, from the repository root, with
-# ECO_IN, ECO_SDC, ECO_OUT, ECO_FILLED and ECO_REPORT set (flow/Makefile).
+# ECO_IN, ECO_SDC, ECO_OUT and ECO_REPORT set (flow/Makefile). ECO_FILLED,
+# if set, names the filled database that the stage writes as well. ECO_TAG
+# names the round in the log and the report files (default eco).
+#
+# ECO_TRIAL=1 stops after repair and placement, reads the repaired timing on
+# the extraction plus global-route estimates of the changed nets, and writes
+# no database: a way to judge a change to this script in a quarter of an hour
+# instead of a full route.
 
 proc fail {text} {
     puts "FAIL eco: $text"
     exit 1
 }
 
-foreach name {ECO_IN ECO_SDC ECO_OUT ECO_FILLED ECO_REPORT PDK_ROOT FLOW_HOME} {
+foreach name {ECO_IN ECO_SDC ECO_OUT ECO_REPORT PDK_ROOT FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
 }
+set filled ""
+if {[info exists ::env(ECO_FILLED)]} {
+    set filled $::env(ECO_FILLED)
+}
+set tag eco
+if {[info exists ::env(ECO_TAG)] && $::env(ECO_TAG) ne ""} {
+    set tag $::env(ECO_TAG)
+}
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "1"}]
 
 # ----------------------------------------------------------------------------
 # Libraries and database
@@ -46,9 +62,9 @@ set block [ord::get_db_block]
 # One extraction serves both corners. Its capacitance is scaled by 1.12 at
 # the slow corner and 0.88 at the fast one, the spread that sign-off's own
 # corner extraction applies, so that repair sees the same loads.
-proc extract_corners {tag} {
-    upvar #0 platform platform
-    set spef $::env(ECO_REPORT)/eco_$tag.spef
+proc extract_corners {when} {
+    upvar #0 platform platform tag tag
+    set spef $::env(ECO_REPORT)/${tag}_$when.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
     foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -64,9 +80,10 @@ proc extract_corners {tag} {
         close $target
         read_spef -corner $corner $spef.$corner
     }
+    return $spef
 }
 
-proc timing_summary {tag} {
+proc timing_summary {when} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
     set setup_count [sta::endpoint_violation_count max]
@@ -78,15 +95,18 @@ proc timing_summary {tag} {
     foreach line [split $electrical \n] {
         if {[string match *VIOLATED* $line]} {
             incr drv
+            if {$drv <= 40} {
+                puts "ECO $when electrical: [string trim $line]"
+            }
         }
     }
     puts [format "ECO %-6s setup %8.3f ns (%d endpoints)  hold %8.3f ns (%d endpoints)  electrical %d pins" \
-              $tag $setup $setup_count $hold $hold_count $drv]
+              $when $setup $setup_count $hold $hold_count $drv]
     return [list $setup $hold $drv]
 }
 
 define_process_corner -ext_model_index 0 X
-extract_corners before
+set spef_before [extract_corners before]
 lassign [timing_summary before] setup hold drv
 
 # ----------------------------------------------------------------------------
@@ -95,186 +115,315 @@ lassign [timing_summary before] setup hold drv
 
 # Repair aims at the flow's margins (config.mk), because the extraction
 # here reads about 25 ps from sign-off's on this kit, and at 0 the last
-# endpoints came back at sign-off.
+# endpoints came back at sign-off. Slew and capacitance keep 10% in hand,
+# since the nets that repair changes are timed on global-route estimates
+# until the block is routed again.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set design_margin 10
 
-# Register clock pins over 0.2 ns of slew at the slow corner. The SRAMs'
-# clock pins are left to the tree, since a buffer there would delay the
-# read path, which binds. The slow
-# corner's slew runs about 1.5 times the typical one's, where the limit is
-# 150 ps.
-set slow_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+# Clock pins over 0.2 ns of slew at the slow corner, registers and SRAMs
+# alike. The slow corner's slew runs about 1.5 times the typical one's,
+# where the limit is 150 ps (design review, finding R31), and an SRAM's
+# clock-to-output delay grows with its clock slew (finding R30).
+proc slow_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew >= 0.200} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set slow_clock_pins [slow_clock_pins]
+puts "ECO: [llength $slow_clock_pins] clock pins over 0.2 ns of slew"
+
+# A constant that synthesis left behind a module's edge: an inverter or
+# buffer fed by a tie cell. Timing sees a constant and repair_design leaves
+# the net alone, but sign-off times its slew (run r26: the inverter of a
+# sg13g2_tielo drives 95 inputs in u_threshold_matrix at 3.9 ns).
+proc constant_drivers {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(inv|buf)_} $master]} {
+            continue
+        }
+        set in  NULL
+        set out NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set in [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                set out [$iterm getNet]
+            }
+        }
+        if {$in eq "NULL" || $out eq "NULL" || [$out getITermCount] <= 9} {
+            continue
+        }
+        foreach iterm [$in getITerms] {
+            set tie [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal] && $tie in {sg13g2_tielo sg13g2_tiehi}} {
+                set high [expr {($tie eq "sg13g2_tiehi") != [string match *inv* $master]}]
+                lappend found [list $inst $out $high]
+            }
+        }
+    }
+    return $found
+}
+
+# Each such net is driven from tie cells instead, one for every eight loads
+# (the Liberty fanout limit), taken in order of their place.
+proc split_constant {block inst net high} {
+    set db [ord::get_db]
+    set master [$db findMaster [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+    set port   [expr {$high ? "L_HI" : "L_LO"}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    set name  [$inst getName]
+    set ties 0
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set sx 0
+        set sy 0
+        foreach load $group {
+            incr sx [lindex $load 0]
+            incr sy [lindex $load 1]
+        }
+        set tie [odb::dbInst_create $block $master eco_tie_${ties}_$name]
+        $tie setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block eco_tie_net_${ties}_$name]
+        [$tie findITerm $port] connect $tie_net
+        foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $tie_net
+        }
+        incr ties
+    }
+    puts "ECO: $name ([[$inst getMaster] getName]) drove [llength $loads] inputs with a constant, now $ties tie cells"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+set constants [constant_drivers $block]
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && $drv == 0 && [llength $slow_clock_pins] == 0 &&
+    [llength $constants] == 0} {
+    # The extraction above has dropped the wires' patches, so the routed
+    # database is copied, and filled if asked, in a session of its own.
+    puts "ECO: nothing to repair"
+    if {$trial} {
+        exit 0
+    }
+    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+    if {$filled ne ""} {
+        set script [open $::env(ECO_REPORT)/${tag}_fill.tcl w]
+        puts $script "read_db $::env(ECO_OUT)"
+        puts $script "filler_placement {$::env(FILL_CELLS)}"
+        puts $script "check_placement"
+        puts $script "global_connect"
+        puts $script "write_db $filled"
+        close $script
+        exec openroad -no_init -exit $::env(ECO_REPORT)/${tag}_fill.tcl >@ stdout 2>@ stderr
+    }
+    exit 0
+}
+
+# Cells as they stand before repair, to find the nets that change.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The global router keeps no settings in the database: the flow's layers
+# and capacities come first, as the global route stage set them.
+source flow/fastroute.tcl
+source flow/global_route_pre.tcl
+global_route -start_incremental
+
+# The constants' tie cells come first, so that the estimates below cover
+# their nets.
+foreach found $constants {
+    split_constant $block {*}$found
+}
+
+# Repair reads the extraction for the nets that stay as they are, and
+# placement estimates (Steiner trees on the layers' fitted resistance and
+# capacitance, flow/layer_rc.tcl) for those it makes or changes. Without
+# the estimates (run r25) a new net carried no wire at all: a repeater
+# placed 300 um from its o21ai_1 driver looked free, met the path at +0.05
+# ns, and after routing its wire cost 1.2 ns (run r26, u_curve_black/_1073_).
+# Global-route estimates are not at hand: the incremental router starts
+# from the stored guides and holds no routes to estimate from (EST-0005).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef_before.$corner
+}
+
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+
+# Slow clock pins, by net. repair_design leaves clock nets alone. A
+# sg13g2_buf_4 leaf with slow pins becomes a sg13g2_buf_8, and a register
+# pin over 300 um from its driver gets its own sg13g2_buf_4 20 um from the
+# register, on the register's side of any macro between them (run r22:
+# u_lattice_banks/ring_owns, 234 ps at the typical corner, hangs 450 um
+# from its branch buffer; a buffer half-way along fell on a macro, design
+# review, finding R29). An SRAM's clock pin lies next to its leaf and gets
+# the resize only.
+set slow_nets [dict create]
+foreach pin $slow_clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_nets [[$iterm getNet] getName] $pin
+}
+set clock_buffers 0
+set clock_resized 0
+dict for {name pins} $slow_nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
         continue
     }
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew >= 0.200} {
-        lappend slow_clock_pins $pin
+    lassign [$driver getLocation] dx dy
+    foreach pin $pins {
+        set sink [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$sink getMaster] isBlock]} {
+            continue
+        }
+        lassign [$sink getLocation] sx sy
+        set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+        if {$distance <= 300000} {
+            continue
+        }
+        set step [expr {20000.0 / $distance}]
+        set location [list [expr {($sx + ($dx - $sx) * $step) / 1000.0}] \
+                          [expr {($sy + ($dy - $sy) * $step) / 1000.0}]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pin \
+            -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers \
+            -location $location
+        puts [format "ECO: clock buffer for %s at (%.1f, %.1f)" [get_full_name $pin] {*}$location]
+        incr clock_buffers
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_buf_4"} {
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */sg13g2_buf_8] 0]
+        puts "ECO: [$driver getName] resized to sg13g2_buf_8 for [llength $pins] clock pins"
+        incr clock_resized
     }
 }
-puts "ECO: [llength $slow_clock_pins] register clock pins over 0.2 ns of slew"
+puts "ECO: $clock_buffers clock buffers inserted, $clock_resized clock buffers resized"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 
-if {$setup >= $setup_margin && $hold >= $hold_margin && $drv == 0 && [llength $slow_clock_pins] == 0} {
-    # The extraction above has dropped the wires' patches, so the routed
-    # database is copied and filled in a session of its own.
-    puts "ECO: nothing to repair"
-    file copy -force $::env(ECO_IN) $::env(ECO_OUT)
-    set script [open $::env(ECO_REPORT)/eco_fill.tcl w]
-    puts $script "read_db $::env(ECO_OUT)"
-    puts $script "filler_placement {$::env(FILL_CELLS)}"
-    puts $script "check_placement"
-    puts $script "global_connect"
-    puts $script "write_db $::env(ECO_FILLED)"
-    close $script
-    exec openroad -no_init -exit $::env(ECO_REPORT)/eco_fill.tcl >@ stdout 2>@ stderr
+# The repaired timing as repair saw it, and the clock pins of the step.
+timing_summary repaired
+foreach pin $slow_clock_pins {
+    puts [format "ECO: clock pin %s at %.3f ns of slew at slow" [get_full_name $pin] [get_property $pin slew_max]]
+}
+if {$trial} {
+    puts "ECO: trial, no database written"
     exit 0
-} else {
-    # Cells as they stand before repair, to find the nets that change.
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-
-    # The global router keeps no settings in the database: the flow's layers
-    # and capacities come first, as the global route stage set them.
-    source flow/fastroute.tcl
-    source flow/global_route_pre.tcl
-    global_route -start_incremental
-    repair_design
-
-    # Slow clock pins, by net. repair_design leaves clock nets alone. A
-    # sg13g2_buf_4 leaf with slow pins becomes a sg13g2_buf_8, and a pin
-    # over 300 um from its driver gets a buffer halfway along the wire (run
-    # r22: u_lattice_banks/ring_owns, 234 ps at the typical corner, hangs
-    # 450 um from its branch buffer).
-    set slow_nets [dict create]
-    foreach pin $slow_clock_pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict lappend slow_nets [[$iterm getNet] getName] $pin
-    }
-    set clock_buffers 0
-    set clock_resized 0
-    dict for {name pins} $slow_nets {
-        set net [$block findNet $name]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [$driver getLocation] dx dy
-        foreach pin $pins {
-            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] sx sy
-            if {abs($sx - $dx) + abs($sy - $dy) <= 300000} {
-                continue
-            }
-            set location [list [expr {($dx + $sx) / 2000.0}] [expr {($dy + $sy) / 2000.0}]]
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pin \
-                -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers \
-                -location $location
-            puts [format "ECO: clock buffer for %s at (%.1f, %.1f)" [get_full_name $pin] {*}$location]
-            incr clock_buffers
-        }
-        if {[[$driver getMaster] getName] eq "sg13g2_buf_4"} {
-            replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */sg13g2_buf_8] 0]
-            puts "ECO: [$driver getName] resized to sg13g2_buf_8 for [llength $pins] clock pins"
-            incr clock_resized
-        }
-    }
-    puts "ECO: $clock_buffers clock buffers inserted, $clock_resized clock buffers resized"
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
-
-    # Only new and resized cells may move, so that the routes of the rest
-    # stay valid.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # Every net on a new, resized or moved cell is routed again.
-    set dirty [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set dirty [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $dirty {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO: [dict size $dirty] nets changed"
-
-    global_route -end_incremental
-
-    # The router, given the routed block with only the changed nets' wires
-    # removed, met some 490,000 violations in its first pass (run r22's
-    # routed database), and with the wires into the macros' and the block's
-    # pins kept it had stopped with DRT-1010 (run r19). Every wire is
-    # therefore removed and the block routed again from the guides, which
-    # global route has kept for the nets that did not change.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set route_args [list -output_drc $::env(ECO_REPORT)/5_2_eco_drc.rpt -verbose 1 \
-                        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-    detailed_route {*}$route_args
-
-    # New nets can break the antenna rule: diodes and the router again, at
-    # most three rounds, as the route stage does.
-    set antenna_nets [check_antennas]
-    for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
-        repair_antennas
-        detailed_route {*}$route_args
-        set antenna_nets [check_antennas]
-    }
-
-    # Violations left here are sign-off's to report, so the stage goes on.
-    set drc_count [detailed_route_num_drvs]
-    puts "ECO: router violations $drc_count, antenna nets $antenna_nets"
-    write_db $::env(ECO_OUT)
 }
+
+# Only new and resized cells may move, so that the routes of the rest
+# stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new, resized or moved cell is routed again.
+set dirty [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set dirty [$net getName] $net
+        }
+    }
+}
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $dirty] nets changed"
+
+global_route -end_incremental
+
+# The router, given the routed block with only the changed nets' wires
+# removed, met some 490,000 violations in its first pass (run r22's
+# routed database), and with the wires into the macros' and the block's
+# pins kept it had stopped with DRT-1010 (run r19). Every wire is
+# therefore removed and the block routed again from the guides, which
+# global route has kept for the nets that did not change.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set route_args [list -output_drc $::env(ECO_REPORT)/5_2_${tag}_drc.rpt -verbose 1 \
+                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+
+# New nets can break the antenna rule: diodes and the router again, at
+# most three rounds, as the route stage does.
+set antenna_nets [check_antennas]
+for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+    set antenna_nets [check_antennas]
+}
+
+# Violations left here are sign-off's to report, so the stage goes on.
+set drc_count [detailed_route_num_drvs]
+puts "ECO: router violations $drc_count, antenna nets $antenna_nets"
+write_db $::env(ECO_OUT)
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(ECO_FILLED)
+if {$filled ne ""} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $filled
+}
 
 # Extraction drops the router's patches (min-area fills) from the wires, so
 # it comes after the last database is written (run r25's sign-off found
 # 9,816 min-area faults where the filled database had been written after it).
-if {[info exists before]} {
-    extract_corners after
-    timing_summary after
+extract_corners after
+timing_summary after
+foreach pin [slow_clock_pins] {
+    puts [format "ECO: clock pin %s at %.3f ns of slew at slow after routing" [get_full_name $pin] [get_property $pin slew_max]]
 }
