@@ -125,19 +125,42 @@ set design_margin 10
 # Clock pins over 0.2 ns of slew at the slow corner, registers and SRAMs
 # alike. The slow corner's slew runs about 1.5 times the typical one's,
 # where the limit is 150 ps (design review, finding R31), and an SRAM's
-# clock-to-output delay grows with its clock slew (finding R30).
+# clock-to-output delay grows with its clock slew (finding R30). Only pins
+# that the clock step below can mend count: those on a sg13g2_buf_4 leaf,
+# and registers over 300 um from their driver. A gate's own output or a
+# sg13g2_buf_8 leaf is left as it is and reported.
 proc slow_clock_pins {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew >= 0.200} {
+        if {$slew eq "" || $slew < 0.200} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set sink  [$iterm getInst]
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] dx dy
+        lassign [$sink getLocation] sx sy
+        if {[[$driver getMaster] getName] eq "sg13g2_buf_4" ||
+            (![[$sink getMaster] isBlock] && abs($sx - $dx) + abs($sy - $dy) > 300000)} {
             lappend pins $pin
+        } else {
+            puts [format "ECO: clock pin %s at %.3f ns of slew at slow, driven by %s, left" \
+                      [get_full_name $pin] $slew [[$driver getMaster] getName]]
         }
     }
     return $pins
 }
 set slow_clock_pins [slow_clock_pins]
-puts "ECO: [llength $slow_clock_pins] clock pins over 0.2 ns of slew"
+puts "ECO: [llength $slow_clock_pins] clock pins over 0.2 ns of slew that the clock step mends"
 
 # A constant that synthesis left behind a module's edge: an inverter or
 # buffer fed by a tie cell. Timing sees a constant and repair_design leaves
@@ -270,6 +293,55 @@ foreach corner {slow fast} {
 }
 
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+
+# What repair_design leaves: a weak driver under a wire across the lattice
+# block, where no site lies between its ends (run r27's first round: three
+# sg13g2_o21ai_1 address drivers 400 um below their repeaters at 2.7 ns),
+# and SRAM pins with their own limits (A_DIN and A_MEN at 0.60 ns of slew,
+# A_DOUT at 64 fF). A driver over its limit gets a sg13g2_buf_8 next to it
+# for all its loads, then an input still over its limit gets a
+# sg13g2_buf_4 next to it for itself alone.
+proc electrical_pins {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::redirectStringEnd]
+    set names {}
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line] && [lindex $line 0] ni $names} {
+            lappend names [lindex $line 0]
+        }
+    }
+    return $names
+}
+
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+set electrical_buffers 0
+foreach direction {output input} {
+    foreach name [electrical_pins] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne $direction} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {$direction eq "output"} {
+            set cell  sg13g2_buf_8
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+        } else {
+            set cell  sg13g2_buf_4
+            set loads $pin
+        }
+        set location [pin_location $pin]
+        insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+            -buffer_name eco_drive_buffer_$electrical_buffers -net_name eco_drive_net_$electrical_buffers
+        puts [format "ECO: %s for %s %s at (%.1f, %.1f)" $cell $direction $name {*}$location]
+        incr electrical_buffers
+    }
+}
+puts "ECO: $electrical_buffers buffers for pins that repair_design left over their limits"
 
 # Slow clock pins, by net. repair_design leaves clock nets alone. A
 # sg13g2_buf_4 leaf with slow pins becomes a sg13g2_buf_8, and a register
