@@ -161,5 +161,13 @@ export SKIP_REPORT_METRICS = 1
 # and each of its rounds routes again.
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# The ECO stage routes the whole block again after its repair, and that
+# moves the extracted load of unchanged nets too: in run r27's first round
+# setup fell from +0.058 ns as repaired to -0.264 ns once routed (worst
+# u_curve_magenta/_0606_, 138 to 166 fF), and hold from +0.051 to -0.062
+# ns. Its repair therefore aims past that spread.
+export ECO_SETUP_SLACK_MARGIN = 0.3
+export ECO_HOLD_SLACK_MARGIN  = 0.1
+
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -113,13 +113,12 @@ lassign [timing_summary before] setup hold drv
 # Repair
 # ----------------------------------------------------------------------------
 
-# Repair aims at the flow's margins (config.mk), because the extraction
-# here reads about 25 ps from sign-off's on this kit, and at 0 the last
-# endpoints came back at sign-off. Slew and capacitance keep 10% in hand,
-# since the nets that repair changes are timed on global-route estimates
-# until the block is routed again.
-set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin  $::env(HOLD_SLACK_MARGIN)
+# Repair aims at the stage's margins (config.mk), which cover the change
+# of load once the block is routed again. Slew and capacitance keep 10% in
+# hand, since the nets that repair changes are timed on estimates until
+# then.
+set setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
+set hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
 set design_margin 10
 
 # Clock pins over 0.2 ns of slew at the slow corner, registers and SRAMs
@@ -211,6 +210,7 @@ proc split_constant {block inst net high} {
     }
     set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
     set name  [$inst getName]
+    set label [string map {/ _} $name]
     set ties 0
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
         set group [lrange $loads $first [expr {$first + 7}]]
@@ -220,10 +220,10 @@ proc split_constant {block inst net high} {
             incr sx [lindex $load 0]
             incr sy [lindex $load 1]
         }
-        set tie [odb::dbInst_create $block $master eco_tie_${ties}_$name]
+        set tie [odb::dbInst_create $block $master eco_tie_${ties}_$label]
         $tie setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
         $tie setPlacementStatus PLACED
-        set tie_net [odb::dbNet_create $block eco_tie_net_${ties}_$name]
+        set tie_net [odb::dbNet_create $block eco_tie_net_${ties}_$label]
         [$tie findITerm $port] connect $tie_net
         foreach load $group {
             set iterm [lindex $load 2]
