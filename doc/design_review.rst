@@ -17,8 +17,9 @@ then fixed, and the HTP specification holds the result. Findings R1 to R11
 come from that review. Findings R12 to R15 came from a second reading of the
 plan, R16 to R19 from writing the specification, and R20 onward from the
 review of later floorplan and clock-tree changes (section 3). Of these, R29
-to R32 cover the clock step of the ECO stage and R33 to R36 the clock
-branch balancing option.
+to R32 cover the clock step of the ECO stage, R33 to R36 the clock
+branch balancing option, and R37 to R43 the revised clock step of the ECO
+stage.
 
 2. Findings
 ===========
@@ -216,6 +217,21 @@ fast Liberty views of the cells and SRAMs. The clock branch balancing
 option (findings R33 to R36) was checked on run r23's tree database against
 run r22's, with placement parasitics, and on both runs' logs. Run r23
 stopped in global route, so nothing routed exists with the option.
+
+The revised clock step of the ECO stage (findings R37 to R43) counts only
+the clock pins that it can mend, resizes ``sg13g2_buf_4`` leaves of SRAM
+clock pins as well, and places a register's own buffer 20 um from the
+register. It was checked on run r27's first ECO round, whose clock step is
+the revised one except that it counted every pin over 0.2 ns at slow. The
+routed database before the stage and the database after it were timed with
+the stage's own extracted SPEF, at the typical corner with nominal
+capacitance and at the slow and fast corners with the stage's scaled
+copies, using the cell and SRAM Liberty views of each corner and the
+functional constraints with propagated clocks. The clock skew script was
+run at the typical corner on both databases, and the routed wires of the
+new buffers' nets were read from the database after the stage. The
+electrical buffer step was not in that round, so no finding below rests on
+it.
 
 The findings are listed below. Severity is serious where a sign-off check
 stays or becomes missed, and minor where a margin, a document or a project
@@ -506,3 +522,129 @@ places are in um of the core.
      - Run global route on run r23's tree database with congestion allowed
        in the incremental pass, so that the congested area is written.
      - a completed global route with the option
+   * - R37
+     - none
+     - Every pin that the step targeted must end under the limit. Of the 35
+       pins it selected, the 29 register pins that it changed are at 24.8
+       to 78.5 ps after the round (127.0 to 235.0 ps before). The clock
+       pins of
+       ``lattice_b0_lo``, ``lattice_b0_hi``, ``lattice_b1_lo`` and
+       ``lattice_b1_hi`` on ``clkbuf_leaf_3_clk``, now ``sg13g2_buf_8``,
+       are at 101.5 ps (190.9 to 192.2 ps before), 166 ps at slow (319 to
+       320 ps before). No register or SRAM clock pin of the block is over
+       150 ps after the round, and the highest is
+       ``u_tetra_interp/stage_sol[1]`` at 130.7 ps. No fault was found.
+     - None needed.
+     - sign-off clock slew check for the register pins
+   * - R38
+     - serious
+     - The SRAM leaf resize costs setup at the SRAM inputs, which the step
+       does not judge. At slow, the path from ``u_curve_blue/out_value[7]``
+       to ``lattice_b0_lo`` pin ``A_MEN`` goes from +0.405 to -0.183 ns. The
+       capture clock arrives 0.100 ns earlier (12.636 against 12.536 ns),
+       and the SRAM setup time rises from 0.279 to 0.419 ns because the
+       clock slew at ``A_CLK`` falls from 0.316 to 0.164 ns. In the SRAM
+       Liberty at slow the ``A_MEN`` setup falls as the clock slew rises
+       (fall constraint 0.365 ns at 0.192 ns of clock slew and 0.224 ns at
+       0.350 ns, data slew 0.107 ns). The other 0.349 ns comes from the
+       data path, where ``u_lattice_banks/_720_`` (``sg13g2_nand2_1``) now
+       drives 0.281 pF at 2.600 ns of slew with 2.040 ns of delay, against
+       0.249 pF and 1.812 ns before. Without the 0.240 ns from the clock the
+       path would meet by about 0.06 ns. The read side gains (from
+       ``lattice_b0_lo`` ``A_CLK`` to the capture flops, -0.505 ns before
+       and +0.301 ns after), so the resize itself is wanted.
+     - After resizing a leaf of SRAM clock pins, time setup at slow into
+       those SRAMs and repair their input paths in the same round. The
+       ``u_lattice_banks`` drivers that the stage's log shows over their
+       slew limit after routing (``_720_``, ``_647_``, ``_649_``) need a
+       stronger cell or a repeater.
+     - sign-off setup at slow on the lattice enable path
+   * - R39
+     - minor
+     - The three new buffers land where intended, on the register's side.
+       ``u_config_regs/eco_clock_buffer_07075`` is at (721.4, 3.8), 19.7 um
+       from ``input_curve[0].knot_register[22].value[4]`` at (701.8, 3.8)
+       with 9.4 um of wire, and 302.7 um (Manhattan) from its leaf at
+       (1016.6, 11.3), whose net is 510.1 um long. No macro is near.
+       ``u_ingress/eco_clock_buffer_17076`` is at (25.0, 245.7), 5.3 um of
+       wire from ``u_ingress/line_count[6]`` at (12.0, 249.5), both below
+       ``lattice_b2_hi`` (lower edge y 266.4), and 976.1 um from
+       ``clkbuf_4_0_0_clk_regs`` at (785.7, 461.1). Its branch net is
+       1,210.0 um on Metal1 to Metal4, so it goes round the block's east
+       end rather than over the macro. ``u_lattice_banks/eco_clock_buffer_27077``
+       is at (456.5, 483.8) in channel 2, 8.4 um of wire from
+       ``u_lattice_banks/ring_owns`` at (437.8, 483.8), and 432 um from
+       ``clkbuf_4_1_0_clk_regs`` at (862.0, 457.4). For every register of
+       the block, the point 20 um towards its clock driver lies off every
+       macro, and 33 registers are over 300 um from their driver in the
+       database before the round. The script,
+       however, says the buffer is placed on the register's side of any
+       macro between them, and it tests no macro. A register within 20 um
+       of a macro edge, with its driver across that macro, would get a
+       point on the macro, as in R29.
+     - Test the point against the macro footprints and their halos, and
+       step back towards the register when it falls inside one, or reword
+       the comment to what the code does.
+     - none needed for run r27
+   * - R40
+     - none
+     - The resizes and buffers move clock arrivals at the typical corner.
+       The 26 registers on the four resized register leaves come 51 to 71
+       ps earlier, and the four SRAM clocks 63 to 66 ps earlier (1.851 ns).
+       Against the median of the registers within 40 um, the
+       ``input_curve[2]`` sinks move from -41 to +8 ps to -117 to -62 ps.
+       The buffered registers come later: ``line_count[6]`` by 173 ps (330
+       ps before its neighbours, now 170 ps), ``ring_owns`` by 179 ps (51
+       ps before them, now 127 ps after) and
+       ``input_curve[0].knot_register[22].value[4]`` by 45 ps (now 176 ps
+       after them). The ``clk`` spread changes from 0.611 to 0.616 ns, set
+       by other pins, and the SRAM clocks' spread from 0.232 to 0.162 ns.
+       With the 5% derates, the least hold slack at fast into or out of
+       the 31 registers is 0.039 ns, from
+       ``input_curve[2].knot_register[27].value[6]`` to the ``SCD`` pin of
+       ``input_curve[0].knot_register[31].value[6]`` (0.102 ns before).
+       The least setup slack at slow into or out of them is 2.319 ns. The
+       hold misses at slow that remain after the round (worst -0.06 ns,
+       ``u_ingress/skid_*``) were there before (-0.09 ns) and are on none
+       of these paths. No fault was found on the register paths.
+     - None needed.
+     - sign-off timing at slow and fast
+   * - R41
+     - none
+     - The step's filter could leave out pins over the limit. In run r27
+       it leaves out two pins over 0.2 ns at slow, both on
+       ``clkbuf_4_2_0_clk_regs`` (``sg13g2_buf_8``):
+       ``u_tetra_interp/stage_sol[1]`` (209.8 ps at slow, 130.7 ps
+       typical) and ``u_lattice_address/out_valid`` (201.5 ps, 121.7 ps).
+       Both are within the limit. Clock pins over 150 ps remain where no
+       register pin is counted: the inputs of
+       ``eco_clock_buffer_27077`` (252 ps) and ``eco_clock_buffer_17076``
+       (198 ps), the leaf inputs on ``clknet_4_1_0_clk_regs`` (340 to 375
+       ps) and ``clknet_4_0_0_clk_regs`` (203 to 211 ps), and the clock
+       gate ``u_lattice_banks/capture[0].capture_gate`` (151 ps). The new
+       buffers hang at the far end of these branch nets, so the long wires
+       of R27 are still there and only the register has left them. No
+       fault was found.
+     - None needed.
+     - sign-off clock slew check
+   * - R42
+     - minor
+     - Sign-off's clock slew check does not cover the SRAM clock pins, as
+       R30 assumes. It counts only clock pins that are not on a macro, so
+       a slow SRAM clock is seen only through setup and hold at the SRAM
+       pins (R38) and the step's own log.
+     - Name the step's slew lines after routing as the cover of the SRAM
+       clock pins in R30, and keep the SRAM pins in that list at 0.2 ns at
+       slow.
+     - the ECO stage's log after routing
+   * - R43
+     - minor
+     - The constant split names its nets after the old instance, with its
+       hierarchy, so the 12 nets ``eco_tie_net_0_u_threshold_matrix/_08870_``
+       to ``eco_tie_net_11_...`` hold a slash. Read back from the stage's
+       own SPEF they are not found (STA-1650 on every read), so they are
+       timed without wire parasitics, in the stage's timing after routing
+       and in any run that reads that SPEF.
+     - Name the tie cells and nets without the hierarchy separator, and
+       check that the SPEF reads back without STA-1650.
+     - the ECO stage's log; sign-off electrical checks

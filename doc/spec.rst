@@ -639,14 +639,15 @@ the channels and cut the worst slew at placement from 0.44 to 0.11 ns (run
 r17), but global route's hold repair then stalled at the lattice macros'
 data inputs (runs r17 and r20).
 
-The ECO stage on the routed block repairs the tree's last slow pins. A
-``sg13g2_buf_4`` leaf whose registers see 0.2 ns or more of clock slew at
-the slow corner becomes a ``sg13g2_buf_8``, and a register more than 300 um
-from its leaf gets a ``sg13g2_buf_4`` half-way along the wire (run r25:
-four leaves and three registers). The SRAM clock pins are left as the tree
-builds them, and four of them stay at 186 ps of clock slew at the typical
-corner (design review, finding R30). Balancing the gated branches after the tree (``CLOCK_BALANCE``,
-run r23) is an option of the flow and is off.
+The ECO stage on the routed block repairs the tree's last slow pins, SRAM
+clock pins included. A ``sg13g2_buf_4`` leaf whose sinks see 0.2 ns or more
+of clock slew at the slow corner becomes a ``sg13g2_buf_8``, and a register
+more than 300 um from its leaf gets its own ``sg13g2_buf_4`` 20 um from the
+register, towards the leaf, so that the buffer stays on the register's side
+of any macro in between (design review, findings R29 and R30). The slow
+corner's 0.2 ns stands for the typical corner's 150 ps limit (finding R31).
+Balancing the gated branches after the tree (``CLOCK_BALANCE``, run r23) is
+an option of the flow and is off.
 
 8.2 Skew budget
 ---------------
@@ -705,3 +706,29 @@ chain, with at most 8 loads a buffer. A shift passes from ``scan_in[i]`` to
 ``scan_out[i]`` in exactly as many ``clk`` or ``ring_clk`` edges as the chain
 has registers, with no inversion. The clock tree is built without
 non-default rules, and every register and macro clock pin hangs on it.
+
+9. Timing closure
+=================
+
+9.1 Repair margins
+------------------
+
+Repair aims past zero slack, because each later step moves the timing that
+it repaired against. The margins and their reasons are listed below.
+
+=====================  ========  ========  ==================================================
+Step                   Setup     Hold      Reason
+=====================  ========  ========  ==================================================
+Placement to global    0.05 ns   0.05 ns   the extraction reads within about 25 ps of
+route                                      sign-off, and other corners keep some slack
+ECO stage              0.3 ns    0.1 ns    the block is routed again after the repair, and
+                                           unchanged nets then change load (run r27: setup
+                                           +0.058 to -0.264 ns, hold +0.051 to -0.062 ns)
+=====================  ========  ========  ==================================================
+
+The ECO stage also repairs slew and capacitance with 10% in hand, since
+the nets that it changes are timed on placement estimates until they are
+routed. A constant that synthesis leaves across a unit's edge, such as
+``col_phase[2]`` at the 4x4 matrix size, is driven from tie cells with at
+most 8 loads each, because timing treats it as a constant and
+``repair_design`` leaves its slew alone.

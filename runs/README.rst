@@ -43,6 +43,7 @@ r22    f8677e3  GDS and sign-off     -0.480    not read  -0.043     0         0 
 r23    45cad16  global route, stop   none      none      +0.050     failed    none     not read
 r25    a67cba0  ECO, sign-off, stop  -0.380    -0.917    met        0         9,824    not read
 r26    aad85a3  GDS and sign-off     -0.380    -0.917    +0.066     0         0        864,914
+r27    0917573  ECO round 1, stop    -0.264    -3.38     -0.062     0         0        not read
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -64,5 +65,12 @@ took run r22's routed database through the ECO stage at commit a67cba0;
 its sign-off was stopped once the routing check had found the router's
 patches dropped from the filled database (record r25). Run r26 filled run
 r25's ECO database again as commit aad85a3 does and ran the rest of ``make
-signoff`` (record r26). runs/signoff.csv holds the main figures of run
-r26, written by ``signoff run --record``.
+signoff`` (record r26). Run r27 took run r22's routed database through
+the first round of commit 0917573's ECO stage, whose repair times new nets
+on placement estimates, and was stopped after that round; its slacks are
+the stage's own extraction, hold at either corner (record r27). A
+clean-checkout ``make signoff`` of commit f0c5af9 gave run r22's stage
+checksums through global route and the router's first-pass count of
+17,902, and was then stopped for the tie-net names that commit bf4c41b
+corrects. runs/signoff.csv holds the main figures of run r26, written by
+``signoff run --record``.
