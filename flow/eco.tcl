@@ -346,11 +346,11 @@ puts "ECO: $electrical_buffers buffers for pins that repair_design left over the
 # Slow clock pins, by net. repair_design leaves clock nets alone. A
 # sg13g2_buf_4 leaf with slow pins becomes a sg13g2_buf_8, and a register
 # pin over 300 um from its driver gets its own sg13g2_buf_4 20 um from the
-# register, on the register's side of any macro between them (run r22:
-# u_lattice_banks/ring_owns, 234 ps at the typical corner, hangs 450 um
-# from its branch buffer; a buffer half-way along fell on a macro, design
-# review, finding R29). An SRAM's clock pin lies next to its leaf and gets
-# the resize only.
+# register towards the driver (run r22: u_lattice_banks/ring_owns, 234 ps
+# at the typical corner, hangs 450 um from its branch buffer). A buffer
+# half-way along had fallen on a macro (design review, finding R29). The
+# 20 um point is not tested against macros (finding R39). An SRAM's clock
+# pin lies next to its leaf and gets the resize only.
 set slow_nets [dict create]
 foreach pin $slow_clock_pins {
     set iterm [sta::sta_to_db_pin $pin]

@@ -219,7 +219,7 @@ if {[string first set_driving_cell $constraints] >= 0} {
 # write_timing_model takes the nominal delays. Derates and clock
 # uncertainty of the SDC do not enter the arcs. Its output tables count
 # the SDC's output load once more, less the net's own capacitance, so a
-# clock-to-output arc lies up to about 40 ps above the timer at the slow
+# clock-to-output arc lies up to about 75 ps above the timer at the slow
 # corner (run record "Timing models against the block's own timing",
 # section 3).
 set model $view_dir/htp_$corner.lib

@@ -9,10 +9,11 @@ Timing models against the block's own timing
 1. Run
 ======
 
-``make views`` was run on the final database of run r18 (commit fd87a51,
-one detailed routing pass) with the views script of commit 0940c94, at 4
-threads, and wrote its views to a scratch folder. It took 6
-minutes for the three corners. The models were then compared with OpenSTA
+The views of run r28 (commit bf4c41b), which ``make views`` wrote from
+that run's final database in one OpenROAD session for each corner, were
+compared with OpenSTA 3.1.0 (``sta``, 3 threads, one session for each
+corner). Section 2 first gave run r18's figures, and those are kept below
+for comparison. The models were then compared with OpenSTA
 3.1.0 (``sta``) on the netlist ``htp.v`` and the SPEF of the same corner,
 for one port-to-register and one register-to-port path at the slow and
 fast corners. The session read the corner's cell and SRAM Liberty files,
@@ -47,22 +48,45 @@ which drive no net.
 
 A model's setup value is the period less the setup slack, and its hold
 value the negative hold slack. Its clock-to-output delay is the arrival at
-the port, clock tree included.
+the port, clock tree included. The timer's annotation report of run r28
+gave 318 unannotated drivers and no partially annotated ones; that all are
+outputs of the dummy load cells was checked on run r18 only.
 
 2. Results
 ==========
 
-The four figures are listed below, for a rising input at the register and
-a rising output, in ns.
+The four figures of run r28 are listed below, for a rising input at the
+register and a rising output, in ns, with run r18's difference beside
+them.
 
-==============================================  ======  =======  =======  ==========
-Arc                                             Corner  Model    OpenSTA  Difference
-==============================================  ======  =======  =======  ==========
-``rgb_data[0]`` setup to ``clk``                slow    -0.9140  -0.9140  0.0000
-``rgb_data[0]`` hold to ``clk``                 fast    0.4939   0.4939   0.0000
-``clk`` to ``dot_data[0]``, late arrival        slow    3.3024   3.2609   +0.0415
-``clk`` to ``dot_data[0]``, early arrival       fast    1.3797   1.3317   +0.0480
-==============================================  ======  =======  =======  ==========
+==============================================  ======  =======  =======  ==========  ==========
+Arc                                             Corner  Model    OpenSTA  Difference  Run r18
+==============================================  ======  =======  =======  ==========  ==========
+``rgb_data[0]`` setup to ``clk``                slow    -0.4737  -0.4737  0.0000      0.0000
+``rgb_data[0]`` hold to ``clk``                 fast    0.2668   0.2668   0.0000      0.0000
+``clk`` to ``dot_data[0]``, late arrival        slow    3.2698   3.1948   +0.0750     +0.0415
+``clk`` to ``dot_data[0]``, early arrival       fast    1.3547   1.2980   +0.0567     +0.0480
+==============================================  ======  =======  =======  ==========  ==========
+
+The falling inputs agreed as well, within 0.1 ps (slow setup -0.3624,
+fast hold 0.2597 ns). The timer's late and early arrivals at the port
+against the model's single table value at 23.4 fF are listed below.
+
+==========  ======  ==========  ===========  ======
+Output      Corner  Late (ns)   Early (ns)   Model
+==========  ======  ==========  ===========  ======
+rising      slow    3.1948      3.1529       3.2698
+falling     slow    3.1631      3.1209       3.2305
+rising      fast    1.3220      1.2980       1.3547
+falling     fast    1.3101      1.2860       1.3392
+==========  ======  ==========  ===========  ======
+
+The fast model's 38 output arcs all differ from the slow model's, at 0.41
+to 0.43 of the slow delay, so no slow clock-to-output reached the fast
+view.
+
+The rest of this record, from here on, describes run r18's comparison,
+whose causes still hold.
 
 Every other input figure agreed as well, within 0.1 ps: setup and hold at
 both corners for both edges (slow hold 1.0384 and 0.9856, fast setup
