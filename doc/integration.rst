@@ -17,38 +17,34 @@ given in the HTP specification and the HTP interface specification, and the
 macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
-Every figure in these notes names the flow run that produced it. Run r25
-took the routed database of run r22 (commit f8677e3, whose flow up to
-routing is that of commit a67cba0) through an ECO stage, which repaired
-timing on the extracted block and routed it again. Run r26 filled that
-routed database, wrote the GDS and the views and ran sign-off (commit
-aad85a3). Figures read from the routed database or its netlist are the
-same in both runs. The main figures are listed below.
+Every figure in these notes names the flow run and commit that produced it.
+Run r28, the closing run, takes the routed database of run r22 (commit
+f8677e3, whose flow up to routing is that of commit bf4c41b) through the
+two ECO rounds of commit bf4c41b, each of which repairs timing on the
+extracted block and routes it again, and then writes the GDS and the views
+and runs sign-off from the same commit. The main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
 ==========================  ==============================  =====================
-Outline                     1,823 x 1,216 um                r26, commit aad85a3
-Logic cells, synthesized    46,775                          r25, commit a67cba0
-Flip-flops                  6,219, all scanned              r26, commit aad85a3
-Clock gates                 96 ``sg13g2_slgcp_1``           r25, commit a67cba0
-Standard-cell area, placed  864,912 um2, fill excluded      r25, commit a67cba0
-Macro area                  901,705 um2                     r25, commit a67cba0
-Power, workload             22.6 mW at the typical corner   r26, commit aad85a3
-Sign-off verdict            SIGNOFF OPEN                    r26, commit aad85a3
+Outline                     1,823 x 1,216 um                r28, commit bf4c41b
+Logic cells, synthesized    46,775                          r28, commit bf4c41b
+Flip-flops                  6,219, all scanned              r28, commit bf4c41b
+Clock gates                 96 ``sg13g2_slgcp_1``           r28, commit bf4c41b
+Standard-cell area, final   878,580 um2, fill excluded      r28, commit bf4c41b
+Macro area                  901,705 um2                     r28, commit bf4c41b
+Power, workload             22.66 mW at the typical corner  r28, commit bf4c41b
+Sign-off verdict            SIGNOFF OPEN (electrical)       r28, commit bf4c41b
 ==========================  ==============================  =====================
 
-The block is not signed off. Sign-off of run r26 passed routing, antenna,
-DRC, LVS, IR drop and power, and hold at every corner in both modes. It
-found setup missed by 0.380 ns at the slow corner (5 endpoints, worst from
-the interpolator's output into the black linearization curve), 110 pins
-over the slew limit and 10 over the capacitance limit at the slow corner,
-two macro data pins over the slew limit at the typical and fast corners,
-and one register clock pin at 160 ps of slew at the typical corner against
-150 ps. The skew of ``clk`` is over the specification's budget (section 5).
-The views committed under ``views/`` are run r26's. They serve chip
-floorplanning, grid planning and boundary timing, and the GDS must not be
-taped out.
+The block is not signed off. Sign-off of run r28 passed routing, antenna,
+DRC, LVS, IR drop, power and the clock checks, and setup and hold at every
+corner in both modes (worst setup +0.029 ns at the slow corner, worst hold
++0.111 ns at the fast corner). It found two pins over the slew limit at
+the slow corner, on one lattice address net. The skew of ``clk`` is over
+the specification's budget (section 5). The views committed under
+``views/`` are run r28's. They serve chip floorplanning, grid planning and
+boundary timing, and the GDS must not be taped out.
 
 2. Views
 ========
@@ -86,7 +82,8 @@ values are single numbers taken at an ideal transition on the pin.
 ``scan_en`` and ``scan_mode`` have no arcs, because functional mode holds
 them at 0, so scan shift is not in the models. VDD and VSS appear as plain
 inputs without arcs. The area attribute of the models (2,040,463 um2 in run
-r25) is not the outline, so chip area is taken from the abstract.
+r25, commit a67cba0) is not the outline, so chip area is taken from the
+abstract.
 
 The extraction rules hold one RC corner. Each corner's SPEF is that
 extraction with its capacitance scaled as sign-off scales it: 1.12 at the
@@ -102,10 +99,11 @@ south-west corner. The core, where every cell and macro sits, is inset to
 x 20.16 to 1,802.88 and y 22.68 to 1,194.48 um. Each interface has one edge,
 and the data flows from west to east.
 
-The pins of run r25 are listed below by edge, as its routed database holds
-them. Each pin is a 0.2 um wide rectangle, 0.8 um long, that touches the
-die edge. Positions are pin centres in um, and the ports are given in order
-from the first position to the last.
+The pins of run r28 (commit bf4c41b) are listed below by edge, as its
+routed database holds them. They are unchanged since run r25. Each pin is a
+0.2 um wide rectangle, 0.8 um long, that touches the die edge. Positions
+are pin centres in um, and the ports are given in order from the first
+position to the last.
 
 =====  ======  ======================  ================================================
 Edge   Layer   Positions (um)          Ports in order
@@ -137,8 +135,9 @@ periphery and array supplies are joined to VDD inside the block. The supply
 pins are the block's TopMetal1 straps, which run north to south over the
 whole core. Nothing is drawn on TopMetal2.
 
-The straps of run r25 are listed below. They are 2.2 um wide, and straps of
-the two nets alternate every 37.8 um. One VSS strap reaches y 1,195.11 um.
+The straps of run r28 (commit bf4c41b), unchanged since run r25, are
+listed below. They are 2.2 um wide, and straps of the two nets alternate
+every 37.8 um. One VSS strap reaches y 1,195.11 um.
 
 =====  =====  ===============================  =================  ==========
 Net    Count  Centres (um)                     y span (um)        Layer
@@ -172,18 +171,18 @@ at 1.2 V, from the chip's supply to any cell of the block. The drop of the
 chip's grid up to the feed points and the drop of the block from the feed
 points to its cells add, so the chip's grid may use only what the block
 leaves. Sign-off measures the block's share with ideal supplies at the feed
-points of section 4.2. The shares of run r25 are listed below.
+points of section 4.2. The shares of run r28 are listed below.
 
 =====  ================  ===========  ========================  ===================
 Rail   Block drop        Share of 3%  Left for the chip's grid  Run
 =====  ================  ===========  ========================  ===================
-VDD    0.98 mV (0.081%)  2.7%         35.0 mV (2.919%)          r25, commit a67cba0
-VSS    1.35 mV (0.113%)  3.8%         34.6 mV (2.887%)          r25, commit a67cba0
+VDD    0.99 mV (0.083%)  2.8%         35.0 mV (2.917%)          r28, commit bf4c41b
+VSS    1.38 mV (0.115%)  3.8%         34.6 mV (2.885%)          r28, commit bf4c41b
 =====  ================  ===========  ========================  ===================
 
 The block's drop was computed from its average power over the whole
-workload run of the testbench (22.58 mW at the typical corner, 18.8 mA, in
-run r25). Pixels flow during 23% of that run, and the rest is reset,
+workload run of the testbench (22.66 mW at the typical corner, 18.9 mA, in
+run r28). Pixels flow during 23% of that run, and the rest is reset,
 enumeration and the configuration and lattice load over the ring. The drop
 during a sustained pixel stream is therefore larger and has not been
 computed, so the chip's grid should not be planned on the whole remainder.
@@ -208,12 +207,12 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delays of run r25 are listed below, in ns from the clock pin
-to the register clock pins. The model columns are the shortest and longest
-clock tree paths of the timing models (rising edge), with an ideal
-transition at the pin, and are what the chip's tools see. The register
-columns are the earliest and latest of the latest arrivals at the
-registers, from ``make clock-skew``, which drives the pin with
+The insertion delays of run r28 (commit bf4c41b) are listed below, in ns
+from the clock pin to the register clock pins. The model columns are the
+shortest and longest clock tree paths of the timing models (rising edge),
+with an ideal transition at the pin, and are what the chip's tools see.
+The register columns are the earliest and latest of the latest arrivals at
+the registers, from ``make clock-skew``, which drives the pin with
 ``sg13g2_buf_4`` as sign-off does, so the two sets differ by the driving
 cell. The port budgets of section 6 count from the mean arrival at the
 registers, which the constraints compute from the database at each run.
@@ -221,21 +220,21 @@ registers, which the constraints compute from the database at each run.
 ============  ======  =========  =========  =============  =============
 Clock         Corner  Model min  Model max  Registers min  Registers max
 ============  ======  =========  =========  =============  =============
-``clk``       slow    1.926      2.994      2.139          3.102
-``clk``       typ     1.213      1.854      1.367          1.981
-``clk``       fast    0.823      1.237      0.936          1.356
-``ring_clk``  slow    0.770      1.058      1.012          1.275
-``ring_clk``  typ     0.494      0.673      0.652          0.822
-``ring_clk``  fast    0.341      0.461      0.447          0.565
+``clk``       slow    1.960      3.028      2.179          3.141
+``clk``       typ     1.238      1.876      1.396          2.006
+``clk``       fast    0.841      1.241      0.957          1.363
+``ring_clk``  slow    0.769      1.065      1.014          1.285
+``ring_clk``  typ     0.493      0.682      0.654          0.833
+``ring_clk``  fast    0.341      0.466      0.448          0.572
 ============  ======  =========  =========  =============  =============
 
-The nine macro clock pins arrive between 2.656 and 2.967 ns at the slow
-corner, 1.688 and 1.898 ns at the typical corner and 1.151 and 1.290 ns at
-the fast corner (run r25, with the driver). The spread of ``clk`` over all
-its registers and macros (0.964 ns at slow, 0.613 at typical, 0.420 at fast)
-is over the specification's skew budget, so a chip path between a copy's
-registers and another block's must be timed with these arrivals rather
-than with one insertion delay.
+The nine macro clock pins arrive between 2.680 and 2.926 ns at the slow
+corner, 1.706 and 1.876 ns at the typical corner and 1.165 and 1.283 ns at
+the fast corner (run r28, commit bf4c41b, with the driver). The spread of
+``clk`` over all its registers and macros (0.963 ns at slow, 0.610 at
+typical, 0.406 at fast) is over the specification's skew budget, so a chip
+path between a copy's registers and another block's must be timed with
+these arrivals rather than with one insertion delay.
 
 6. Port timing
 ==============
@@ -272,33 +271,33 @@ assertion is asynchronous.
 6.2 Boundary timing of the models
 ---------------------------------
 
-The arcs of the timing models of run r25 are summarized below, in ns
-relative to the block's clock pin, with outputs at a 20 fF load. Setup and
-hold are the largest over the ports of each row, and clock-to-output is
-given as the smallest and largest.
+The arcs of the timing models of run r28 (commit bf4c41b) are summarized
+below, in ns relative to the block's clock pin, with outputs at a 20 fF
+load. Setup and hold are the largest over the ports of each row, and
+clock-to-output is given as the smallest and largest.
 
 =================  ===============  ============  ============  ============
 Ports              Arc              Slow          Typical       Fast
 =================  ===============  ============  ============  ============
-``rgb_*`` inputs   setup            -0.948        -0.613        -0.446
-``rgb_*`` inputs   hold             1.244         0.788         0.539
-``rgb_ready``      clock to output  3.37 to 3.39  2.11 to 2.13  1.43 to 1.44
-``dot_*`` outputs  clock to output  3.06 to 3.36  1.91 to 2.08  1.29 to 1.39
-``dot_ready``      setup            1.957         1.086         0.606
-``dot_ready``      hold             1.370         0.864         0.599
-``ring_in_*``      setup            0.103         0.048         0.012
-``ring_in_*``      hold             0.083         0.066         0.049
-``ring_out_*``     clock to output  1.56 to 1.67  0.99 to 1.06  0.67 to 0.71
+``rgb_*`` inputs   setup            -0.300        -0.211        -0.177
+``rgb_*`` inputs   hold             1.156         0.739         0.510
+``rgb_ready``      clock to output  3.31 to 3.34  2.08 to 2.10  1.41 to 1.42
+``dot_*`` outputs  clock to output  3.06 to 3.36  1.91 to 2.08  1.29 to 1.38
+``dot_ready``      setup            2.001         1.111         0.620
+``dot_ready``      hold             1.364         0.859         0.594
+``ring_in_*``      setup            0.102         0.047         0.011
+``ring_in_*``      hold             0.088         0.068         0.051
+``ring_out_*``     clock to output  1.56 to 1.68  0.99 to 1.06  0.67 to 0.71
 =================  ===============  ============  ============  ============
 
 The clock-to-output delays include the block's insertion delay, and the
 hold values of the ``clk`` inputs are large for the same reason. With the mean arrival of
 section 5 as the outside's edge, these nominal arcs fall inside the budgets
 of section 6.1 at every corner, before the chip's uncertainty and derates.
-For example, ``dot_ready`` may arrive 7.75 ns after the clock edge at the
-pin at the slow corner, where its budget lets it arrive at 6.56 ns
-(2.658 + 3.9). The smallest room is on the hold side of the ``dot_*``
-outputs at the fast corner, 1.29 ns against a mean arrival of 1.15 ns, and
+For example, ``dot_ready`` may arrive 7.71 ns after the clock edge at the
+pin at the slow corner, where its budget lets it arrive at 6.59 ns
+(2.692 + 3.9). The smallest room is on the hold side of the ``dot_*``
+outputs at the fast corner, 1.29 ns against a mean arrival of 1.17 ns, and
 ``ring_out_*`` follows with 0.67 ns against 0.53 ns.
 
 6.3 Constraints at the chip
@@ -371,11 +370,12 @@ func    0            0              clocks at their functional periods
 shift   1            1              both clocks at 40 ns, both reset ports held high
 ======  ===========  =============  =================================================
 
-The chains of run r25 are listed below. A shift passes from ``scan_in[i]``
-to ``scan_out[i]`` in exactly as many edges of the chain's clock as the
-chain has registers, without inversion. ``make scan-shift`` flushed a
-pattern through all eight chains of the final netlist of run r18, and the
-same simulation failed on a copy with chain 0 cut.
+The chains of run r28 (commit bf4c41b) are listed below, from its scan
+report. A shift passes from ``scan_in[i]`` to ``scan_out[i]`` in exactly as
+many edges of the chain's clock as the chain has registers, without
+inversion. ``make scan-shift`` flushed a pattern through all eight chains
+of the final netlist of run r18, and the same simulation failed on a copy
+with chain 0 cut.
 
 =========  ============  =========  ==================================
 Chain      Clock         Registers  Ports
@@ -408,12 +408,14 @@ the error buffer sits in its north-east corner. Their places are given in
 the HTP memory map, section 2. Their halos lie inside the core and ask
 nothing of the chip.
 
-The routed block also uses the margin between core and die edge. Apart
-from the pins and the nets that join them to the logic, the final
-database of run r25 has signal wires on Metal2 to Metal5 as close as
+The routed block also uses the margin between core and die edge. Apart from
+the pins and the nets that join them to the logic, the final database of
+run r25 (commit a67cba0) has signal wires on Metal2 to Metal5 as close as
 2.42 um to the south edge, 19.06 um to the east edge, 1.82 um to the west
 edge and 16.38 um to the north edge. In the GDS of run r25, Metal1, the
-wells and the devices stay at least 19.8 um inside every edge.
+wells and the devices stay at least 19.8 um inside every edge. Run r28
+routes the block again in each ECO round, and these distances have not been
+measured on its final database or GDS.
 
 The abstract carries no antenna values, so the chip's router cannot judge
 the antenna ratio of a net that joins a block pin. The chip must protect
@@ -444,10 +446,10 @@ the matrix size, so every copy continues its neighbour's matrix with a
 column phase of 0.
 
 The ring between two copies is a path from one copy's ``ring_out_*`` to the
-next copy's ``ring_in_*``. With the models of run r25 at a 20 fF load it
-takes at most 1.67 ns of clock-to-output and 0.10 ns of setup at the slow
-corner, which leaves 18.22 ns of the 20 ns period for the wire and the
-clock skew between the copies. At the fast corner the shortest
+next copy's ``ring_in_*``. With the models of run r28 (commit bf4c41b) at a
+20 fF load it takes at most 1.68 ns of clock-to-output and 0.10 ns of setup
+at the slow corner, which leaves 18.22 ns of the 20 ns period for the wire
+and the clock skew between the copies. At the fast corner the shortest
 clock-to-output (0.67 ns) exceeds the hold (0.05 ns) by 0.62 ns, which
 bounds how much later ``ring_clk`` may reach the receiving copy than the
 sending one, before the chip's hold uncertainty.

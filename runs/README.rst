@@ -11,7 +11,7 @@ failed ones too. Slacks are at the slow corner (setup) and the fast corner
 (hold), with 5% derates and the specification's uncertainty, after the
 flow's timing repair: with placement parasitics and ideal clocks up to run
 r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21
-and r23, and extracted by sign-off in runs r14, r18, r22, r25 and r26. Overflow
+and r23, and extracted by sign-off in runs r14, r18, r22, r25, r26 and r28. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -44,6 +44,7 @@ r23    45cad16  global route, stop   none      none      +0.050     failed    no
 r25    a67cba0  ECO, sign-off, stop  -0.380    -0.917    met        0         9,824    not read
 r26    aad85a3  GDS and sign-off     -0.380    -0.917    +0.066     0         0        864,914
 r27    0917573  ECO round 1, stop    -0.264    -3.38     -0.062     0         0        not read
+r28    bf4c41b  GDS and sign-off     +0.029    0.000     +0.111     0         0        878,580
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -72,5 +73,7 @@ the stage's own extraction, hold at either corner (record r27). A
 clean-checkout ``make signoff`` of commit f0c5af9 gave run r22's stage
 checksums through global route and the router's first-pass count of
 17,902, and was then stopped for the tie-net names that commit bf4c41b
-corrects. runs/signoff.csv holds the main figures of run r26, written by
-``signoff run --record``.
+corrects. Run r28 took run r22's routed database through both rounds of
+commit bf4c41b's ECO stage and ran the rest of ``make signoff`` step by
+step, with the release run beside sign-off (record r28). runs/signoff.csv
+holds the main figures of run r28, written by ``signoff run --record``.
