@@ -81,8 +81,8 @@ The inputs are modelled without a driving cell, and the setup and hold
 values are single numbers taken at an ideal transition on the pin.
 ``scan_en`` and ``scan_mode`` have no arcs, because functional mode holds
 them at 0, so scan shift is not in the models. VDD and VSS appear as plain
-inputs without arcs. The area attribute of the models (2,040,463 um2 in run
-r25, commit a67cba0) is not the outline, so chip area is taken from the
+inputs without arcs. The area attribute of the models (2,040,527 um2 in run
+r28, commit bf4c41b) is not the outline, so chip area is taken from the
 abstract.
 
 The extraction rules hold one RC corner. Each corner's SPEF is that
@@ -408,14 +408,22 @@ the error buffer sits in its north-east corner. Their places are given in
 the HTP memory map, section 2. Their halos lie inside the core and ask
 nothing of the chip.
 
-The routed block also uses the margin between core and die edge. Apart from
-the pins and the nets that join them to the logic, the final database of
-run r25 (commit a67cba0) has signal wires on Metal2 to Metal5 as close as
-2.42 um to the south edge, 19.06 um to the east edge, 1.82 um to the west
-edge and 16.38 um to the north edge. In the GDS of run r25, Metal1, the
-wells and the devices stay at least 19.8 um inside every edge. Run r28
-routes the block again in each ECO round, and these distances have not been
-measured on its final database or GDS.
+The routed block also uses the margin between core and die edge. The least
+distances from each die edge in run r28 (commit bf4c41b) are listed below.
+The wire column was measured by ``scripts/edge_clearance.tcl`` on the final
+database and counts the wire segments and via enclosures of every signal
+net on Metal2 to Metal5, apart from the nets that join a block pin. The GDS
+column was measured by ``scripts/edge_clearance.py`` on the GDS of the same
+run, over Metal1, NWell, Activ and GatPoly of the whole hierarchy.
+
+=====  ==========  ======  ===========================  ================
+Edge   Wire (um)   Layer   Net                          GDS (um)
+=====  ==========  ======  ===========================  ================
+South   4.475      Metal4  ``u_config_regs/_05301_``    22.460 (Metal1)
+East   19.015      Metal3  ``net1188``                  19.830 (NWell)
+West    3.215      Metal3  ``u_lattice_banks/net6820``  19.920 (NWell)
+North  16.755      Metal4  ``u_ring_node/net6871``      21.300 (Metal1)
+=====  ==========  ======  ===========================  ================
 
 The abstract carries no antenna values, so the chip's router cannot judge
 the antenna ratio of a net that joins a block pin. The chip must protect
