@@ -24,7 +24,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 export FLOW_VARIANT WORK_HOME NUM_CORES
 
-.PHONY: kit synth floorplan place scan cts route eco finish ci-place check-sdc check-layout check-floorplan \
+.PHONY: kit synth floorplan place scan cts route eco eco-patch finish ci-place check-sdc check-layout check-floorplan \
         check-withdrawn print-placed-db place-report image route-estimate ir-sources check-sources clock-skew views clean-flow
 
 # ----------------------------------------------------------------------------
@@ -73,9 +73,12 @@ cts: scan
 
 # The ECO stage repairs the routed database's last timing and electrical
 # misses in two rounds, each timed on its own extraction of the round
-# before: 5_2_eco_1.odb, then 5_2_eco.odb, which the second round also
-# fills in place of the stock fill step, so that the last call finds it up
-# to date. A round with nothing to repair copies its input.
+# before: 5_2_eco_1.odb, then 5_2_eco.odb. A round with nothing to repair
+# copies its input. Routing the whole block again in the second round can
+# push a few long nets over their slew limit (run r28), so a metal-only
+# patch on the second round's extraction buffers those and routes only
+# their nets, then fills, in place of the stock fill step, so that the last
+# call finds 5_3_fillcell.odb up to date.
 route: cts
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory -f flow/Makefile $(RESULTS)/5_3_fillcell.odb
@@ -83,15 +86,28 @@ route: cts
 
 eco: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_patch.tcl
 	ECO_IN=$< ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUT=$(RESULTS)/5_2_eco_1.odb ECO_TAG=eco_1 \
 	    ECO_REPORT=$(REPORTS) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco_1.log 2>&1 || \
 	    { tail -20 $(LOGS)/5_2_eco_1.log; exit 1; }
 	grep '^ECO' $(LOGS)/5_2_eco_1.log
-	ECO_IN=$(RESULTS)/5_2_eco_1.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUT=$(RESULTS)/5_2_eco.odb ECO_FILLED=$@ \
-	    ECO_TAG=eco_2 ECO_REPORT=$(REPORTS) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco_2.log 2>&1 || \
+	rm -f $(REPORTS)/eco_2_after.spef*
+	ECO_IN=$(RESULTS)/5_2_eco_1.odb ECO_SDC=$(RESULTS)/5_1_grt.sdc ECO_OUT=$(RESULTS)/5_2_eco.odb \
+	    ECO_FILLED=$(RESULTS)/5_2_eco_filled.odb ECO_TAG=eco_2 ECO_REPORT=$(REPORTS) \
+	    $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco_2.log 2>&1 || \
 	    { tail -20 $(LOGS)/5_2_eco_2.log; exit 1; }
 	grep '^ECO' $(LOGS)/5_2_eco_2.log
+	$(MAKE) --no-print-directory -f flow/Makefile eco-patch
+
+# The patch reads the second round's extraction of 5_2_eco.odb, or the one
+# before it when that round had nothing to repair and copied its input.
+eco-patch:
+	spef=$(REPORTS)/eco_2_after.spef; [ -f $$spef.slow ] || spef=$(REPORTS)/eco_2_before.spef; \
+	PATCH_IN=$(RESULTS)/5_2_eco.odb PATCH_SPEF=$$spef PATCH_SDC=$(RESULTS)/5_1_grt.sdc \
+	    PATCH_OUT=$(RESULTS)/5_2_eco_patch.odb PATCH_FILLED=$(RESULTS)/5_3_fillcell.odb \
+	    PATCH_REPORT=$(REPORTS) $(OPENROAD) flow/eco_patch.tcl > $(LOGS)/5_2_eco_patch.log 2>&1 || \
+	    { tail -20 $(LOGS)/5_2_eco_patch.log; exit 1; }
+	grep '^PATCH' $(LOGS)/5_2_eco_patch.log
 
 finish: route
 	$(ORFS) finish

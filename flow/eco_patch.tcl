@@ -1,0 +1,218 @@
+# ----------------------------------------------------------------------------
+# eco_patch.tcl : metal-only electrical patch, then fill
+# ----------------------------------------------------------------------------
+#
+# Usage: openroad -no_init -exit flow/eco_patch.tcl, from the repository root,
+# with PATCH_IN, PATCH_SPEF, PATCH_SDC, PATCH_OUT, PATCH_FILLED and
+# PATCH_REPORT set (flow/Makefile).
+
+proc fail {text} {
+    puts "FAIL eco_patch: $text"
+    exit 1
+}
+
+foreach name {PATCH_IN PATCH_SPEF PATCH_SDC PATCH_OUT PATCH_FILLED PATCH_REPORT PDK_ROOT FLOW_HOME} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+}
+foreach corner {slow fast} {
+    if {![file isfile $::env(PATCH_SPEF).$corner]} {
+        fail "no extraction $::env(PATCH_SPEF).$corner"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram_dir build/kit/sg13g2_sram/lib
+set shapes   {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+define_corners slow fast
+foreach {corner cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $cell_dir/sg13g2_stdcell_$cells.lib
+    foreach shape $shapes {
+        read_liberty -corner $corner $sram_dir/${shape}_$srams.lib
+    }
+}
+
+read_db $::env(PATCH_IN)
+read_sdc $::env(PATCH_SDC)
+set_propagated_clock [all_clocks]
+source flow/layer_rc.tcl
+set block [ord::get_db_block]
+
+# The extraction of the ECO stage's last round, written from this same
+# database. Extracting here would drop the router's patches from every
+# wire, and the router would then meet them all again (run r25's first
+# pass, about 490,000 violations, where only the changed nets had been
+# unrouted).
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(PATCH_SPEF).$corner
+}
+
+# ----------------------------------------------------------------------------
+# Pins over their limits
+# ----------------------------------------------------------------------------
+
+proc electrical_pins {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::redirectStringEnd]
+    set names {}
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line] && [lindex $line 0] ni $names} {
+            lappend names [lindex $line 0]
+        }
+    }
+    return $names
+}
+
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+set violators [electrical_pins]
+puts "PATCH: [llength $violators] pins over their slew or capacitance limit"
+if {[llength $violators] == 0} {
+    file copy -force $::env(PATCH_IN) $::env(PATCH_OUT)
+} else {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    source flow/fastroute.tcl
+    source flow/global_route_pre.tcl
+    global_route -start_incremental
+
+    # A driver over its limit gets a sg13g2_buf_8 beside it for all its
+    # loads. An input over its limit whose driver was not buffered gets a
+    # sg13g2_buf_4 beside it for itself alone.
+    set buffered_nets {}
+    set count 0
+    foreach direction {output input} {
+        foreach name $violators {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1 || [get_property $pin direction] ne $direction} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            if {[get_full_name $net] in $buffered_nets} {
+                puts "PATCH: $name left, its driver is buffered"
+                continue
+            }
+            if {$direction eq "output"} {
+                set cell  sg13g2_buf_8
+                set loads [get_pins -of_objects $net -filter "direction == input"]
+                lappend buffered_nets [get_full_name $net]
+            } else {
+                set cell  sg13g2_buf_4
+                set loads $pin
+            }
+            set location [pin_location $pin]
+            insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+                -buffer_name eco_patch_buffer_$count -net_name eco_patch_net_$count
+            puts [format "PATCH: %s for %s %s at (%.1f, %.1f)" $cell $direction $name {*}$location]
+            incr count
+        }
+    }
+
+    # Only the new cells may move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Unroute the nets of new or changed cells
+    set dirty [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $dirty {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "PATCH: [dict size $dirty] nets routed again"
+
+    global_route -end_incremental
+
+    set route_args [list -output_drc $::env(PATCH_REPORT)/5_2_eco_patch_drc.rpt -verbose 1 \
+                        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+    detailed_route {*}$route_args
+    set antenna_nets [check_antennas]
+    for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+        set antenna_nets [check_antennas]
+    }
+    puts "PATCH: router violations [detailed_route_num_drvs], antenna nets $antenna_nets"
+    write_db $::env(PATCH_OUT)
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The patched database is filled in a session of its own, which reads it
+# as written.
+set script [open $::env(PATCH_REPORT)/eco_patch_fill.tcl w]
+puts $script "read_db $::env(PATCH_OUT)"
+puts $script "filler_placement {$::env(FILL_CELLS)}"
+puts $script "check_placement"
+puts $script "global_connect"
+puts $script "write_db $::env(PATCH_FILLED)"
+close $script
+exec openroad -no_init -exit $::env(PATCH_REPORT)/eco_patch_fill.tcl >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------------
+# Patched timing
+# ----------------------------------------------------------------------------
+
+if {[llength $violators] > 0} {
+    define_process_corner -ext_model_index 0 X
+    set spef $::env(PATCH_REPORT)/eco_patch_after.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source [open $spef r]
+        set target [open $spef.$corner w]
+        while {[gets $source line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                set line "*C_UNIT $scale PF"
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        read_spef -corner $corner $spef.$corner
+    }
+    foreach name [electrical_pins] {
+        puts "PATCH after: $name over its limit"
+    }
+    puts [format "PATCH after setup %.3f ns  hold %.3f ns" \
+              [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
