@@ -93,7 +93,7 @@ if {[llength $violators] == 0} {
     # A driver over its limit gets a sg13g2_buf_8 beside it for all its
     # loads. An input over its limit whose driver was not buffered gets a
     # sg13g2_buf_4 beside it for itself alone.
-    set buffered_nets {}
+    set buffered_loads {}
     set count 0
     foreach direction {output input} {
         foreach name $violators {
@@ -101,15 +101,17 @@ if {[llength $violators] == 0} {
             if {[llength $pin] != 1 || [get_property $pin direction] ne $direction} {
                 continue
             }
-            set net [get_nets -of_objects $pin]
-            if {[get_full_name $net] in $buffered_nets} {
+            if {$name in $buffered_loads} {
                 puts "PATCH: $name left, its driver is buffered"
                 continue
             }
+            set net [get_nets -of_objects $pin]
             if {$direction eq "output"} {
                 set cell  sg13g2_buf_8
                 set loads [get_pins -of_objects $net -filter "direction == input"]
-                lappend buffered_nets [get_full_name $net]
+                foreach load $loads {
+                    lappend buffered_loads [get_full_name $load]
+                }
             } else {
                 set cell  sg13g2_buf_4
                 set loads $pin
