@@ -42,7 +42,7 @@ DRC, LVS, IR drop, power and the clock checks, and setup and hold at every
 corner in both modes (worst setup +0.029 ns at the slow corner, worst hold
 +0.111 ns at the fast corner). It found two pins over the slew limit at
 the slow corner, on one lattice address net. The skew of ``clk`` is over
-the specification's budget (section 5). The views committed under
+the budget of the HTP specification (section 8.2). The views committed under
 ``views/`` are run r28's. They serve chip floorplanning, grid planning and
 boundary timing, and the GDS must not be taped out.
 
