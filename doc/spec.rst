@@ -719,8 +719,9 @@ it repaired against. The margins and their reasons are listed below.
 =====================  ========  ========  ==================================================
 Step                   Setup     Hold      Reason
 =====================  ========  ========  ==================================================
-Placement to global    0.05 ns   0.05 ns   the extraction reads within about 25 ps of
-route                                      sign-off, and other corners keep some slack
+Placement to global    0.05 ns   0.05 ns   the flow's cell views read slower than
+route                                      sign-off's (below), and other corners keep
+                                           some slack
 ECO stage              0.3 ns    0.1 ns    the block is routed again after the repair, and
                                            unchanged nets then change load (run r27: setup
                                            +0.058 to -0.264 ns, hold +0.051 to -0.062 ns)
@@ -732,3 +733,30 @@ routed. A constant that synthesis leaves across a unit's edge, such as
 ``col_phase[2]`` at the 4x4 matrix size, is driven from tie cells with at
 most 8 loads each, because timing treats it as a constant and
 ``repair_design`` leaves its slew alone.
+
+The flow times the standard cells with the PDK's Liberty revision, which
+gives each input pin a capacitance range, while sign-off reads the ORFS
+platform's copy, which holds the nominal capacitance. OpenSTA loads late
+paths with the upper end of the range and early paths with the lower end.
+On the final layout of run r28 the flow's setup slack lay 0.075 ns below
+sign-off's on average and up to 0.37 ns below it, and the worst endpoint
+read -0.165 ns in the ECO stage against sign-off's +0.029 ns (record of
+the ECO stage's reading, run r28). The flow keeps the PDK's revision, so
+every margin in the table holds that difference on top.
+
+9.2 Metal-only patch
+--------------------
+
+Routing the whole block again in the ECO stage's second round can push a
+long net over its slew limit after that round's repair has passed it (run
+r28: ``u_lattice_banks/_643_`` at 2.921 ns against 2.507). The patch step
+reads the second round's extraction of its own database. A driver over its
+slew or capacitance limit gets a ``sg13g2_buf_8`` beside it for all its
+loads, and an input over its limit whose driver was not buffered gets a
+``sg13g2_buf_4`` beside it. Only the new cells may move, and only the nets
+of new or moved cells are routed again. The step extracts nothing before
+the edit. On run r28's database, an extraction ahead of the same edit left
+wires that the router refused as non-orthogonal (DRT-1010), and run r25's
+sign-off found the router's patches missing from a database written after
+an extraction. Without it, the router met 20 violations in its first pass
+and none after the second (record r30).
