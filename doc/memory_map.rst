@@ -45,8 +45,8 @@ buffer word holds C, M, Y and K of column 2w in bytes 0 to 3 and of column
 2. Placement
 ============
 
-The places below are those of the final database of run r28 (commit
-bf4c41b), the same as run r18's. They were read from it with
+The places below are those of the final database of run r30 (commit
+37b4287), the same as run r18's. They were read from it with
 ``flow/memory_map.tcl``, which prints
 each macro's master, size, lower-left corner after orientation, orientation,
 pin edge and placement status:

@@ -193,7 +193,7 @@ check-sources:
 	    { echo "FAIL sources: signoff/htp.sources.toml differs from the floorplan's grid"; exit 1; }
 	@echo "PASS sources: feed points match the floorplan's grid"
 
-clock-skew:
+clock-skew: kit
 	scripts/clock_report.sh
 
 # ----------------------------------------------------------------------------
