@@ -18,11 +18,14 @@ macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
 Every figure in these notes names the flow run and commit that produced it.
-Run r28, the closing run, takes the routed database of run r22 (commit
-f8677e3, whose flow up to routing is that of commit bf4c41b) through the
-two ECO rounds of commit bf4c41b, each of which repairs timing on the
-extracted block and routes it again, and then writes the GDS and the views
-and runs sign-off from the same commit. The main figures are listed below.
+Run r30, the closing run, takes run r28's database after its two ECO rounds
+through the metal-only patch step of commit 37b4287, which buffers one
+lattice address net, and then writes the GDS and the views and runs
+sign-off. Run r28 took the routed database of run r22 (commit f8677e3)
+through the ECO rounds of commit bf4c41b. The pins, the grid, the clock
+tree, the scan chains and the arcs of the timing models are run r28's in
+run r30, and where these notes give run r28's figures for them they hold
+for run r30. The main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
@@ -31,20 +34,19 @@ Outline                     1,823 x 1,216 um                r28, commit bf4c41b
 Logic cells, synthesized    46,775                          r28, commit bf4c41b
 Flip-flops                  6,219, all scanned              r28, commit bf4c41b
 Clock gates                 96 ``sg13g2_slgcp_1``           r28, commit bf4c41b
-Standard-cell area, final   878,580 um2, fill excluded      r28, commit bf4c41b
+Standard-cell area, final   878,603 um2, fill excluded      r30, commit 37b4287
 Macro area                  901,705 um2                     r28, commit bf4c41b
-Power, workload             22.66 mW at the typical corner  r28, commit bf4c41b
-Sign-off verdict            SIGNOFF OPEN (electrical)       r28, commit bf4c41b
+Power, workload             22.66 mW at the typical corner  r30, commit 37b4287
+Sign-off verdict            SIGNOFF PASS (release)          r30, commit db31c92
 ==========================  ==============================  =====================
 
-The block is not signed off. Sign-off of run r28 passed routing, antenna,
-DRC, LVS, IR drop, power and the clock checks, and setup and hold at every
-corner in both modes (worst setup +0.029 ns at the slow corner, worst hold
-+0.111 ns at the fast corner). It found two pins over the slew limit at
-the slow corner, on one lattice address net. The skew of ``clk`` is over
-the budget of the HTP specification (section 8.2). The views committed under
-``views/`` are run r28's. They serve chip floorplanning, grid planning and
-boundary timing, and the GDS must not be taped out.
+The block is signed off. The release run on run r30's build passed every
+check: routing, antenna, DRC, LVS, IR drop, power, the clock checks, the
+electrical limits, and setup and hold at every corner in both modes (worst
+setup +0.029 ns at the slow corner, worst hold +0.111 ns at the fast
+corner). The skew of ``clk`` is over the budget of the HTP specification
+(section 8.2), which sign-off does not judge, and setup and hold are met
+with that skew. The views committed under ``views/`` are run r30's.
 
 2. Views
 ========

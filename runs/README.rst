@@ -11,7 +11,7 @@ failed ones too. Slacks are at the slow corner (setup) and the fast corner
 (hold), with 5% derates and the specification's uncertainty, after the
 flow's timing repair: with placement parasitics and ideal clocks up to run
 r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21
-and r23, and extracted by sign-off in runs r14, r18, r22, r25, r26 and r28. Overflow
+and r23, and extracted by sign-off in runs r14, r18, r22, r25, r26, r28 and r30. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -45,6 +45,9 @@ r25    a67cba0  ECO, sign-off, stop  -0.380    -0.917    met        0         9,
 r26    aad85a3  GDS and sign-off     -0.380    -0.917    +0.066     0         0        864,914
 r27    0917573  ECO round 1, stop    -0.264    -3.38     -0.062     0         0        not read
 r28    bf4c41b  GDS and sign-off     +0.029    0.000     +0.111     0         0        878,580
+r29    39dfe92  clean make signoff   see text  see text  see text   0         0        see text
+r30    37b4287  patch and sign-off   +0.029    0.000     +0.111     0         0        878,603
+r31    37b4287  ECO round 1, trial   -0.213    not read  -0.114     0         0        not read
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -75,5 +78,12 @@ checksums through global route and the router's first-pass count of
 17,902, and was then stopped for the tie-net names that commit bf4c41b
 corrects. Run r28 took run r22's routed database through both rounds of
 commit bf4c41b's ECO stage and ran the rest of ``make signoff`` step by
-step, with the release run beside sign-off (record r28). runs/signoff.csv
-holds the main figures of run r28, written by ``signoff run --record``.
+step, with the release run beside sign-off (record r28). Run r29 is a
+clean-checkout ``make signoff`` of commit 39dfe92, whose routed database
+equals run r22's byte for byte (record r30, section 6). Run r30 took run
+r28's second-round database through the metal-only patch step of commit
+37b4287 and ran the rest of ``make signoff`` step by step, then the release
+run (record r30). Run r31 tried an ECO round that routes only its changed
+nets, on run r22's routed database, from a scratch copy of the stage; its
+slacks are the round's own extraction (record r31). runs/signoff.csv holds
+the main figures of run r30, written by ``signoff run --record``.
