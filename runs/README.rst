@@ -45,7 +45,7 @@ r25    a67cba0  ECO, sign-off, stop  -0.380    -0.917    met        0         9,
 r26    aad85a3  GDS and sign-off     -0.380    -0.917    +0.066     0         0        864,914
 r27    0917573  ECO round 1, stop    -0.264    -3.38     -0.062     0         0        not read
 r28    bf4c41b  GDS and sign-off     +0.029    0.000     +0.111     0         0        878,580
-r29    39dfe92  clean make signoff   see text  see text  see text   0         0        see text
+r29    39dfe92  ECO round 2, stop    not read  not read  not read   0         0        not read
 r30    37b4287  patch and sign-off   +0.029    0.000     +0.111     0         0        878,603
 r31    37b4287  ECO round 1, trial   -0.213    not read  -0.114     0         0        not read
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
@@ -79,8 +79,10 @@ checksums through global route and the router's first-pass count of
 corrects. Run r28 took run r22's routed database through both rounds of
 commit bf4c41b's ECO stage and ran the rest of ``make signoff`` step by
 step, with the release run beside sign-off (record r28). Run r29 is a
-clean-checkout ``make signoff`` of commit 39dfe92, whose routed database
-equals run r22's byte for byte (record r30, section 6). Run r30 took run
+clean-checkout ``make signoff`` of commit 39dfe92, stopped after its
+second ECO round; its databases equal runs r22's and r28's byte for byte,
+and the current patch step and finish run in its folder gave run r30's
+final database (record r30, section 6). Run r30 took run
 r28's second-round database through the metal-only patch step of commit
 37b4287 and ran the rest of ``make signoff`` step by step, then the release
 run (record r30). Run r31 tried an ECO round that routes only its changed

@@ -147,8 +147,12 @@ recording run wrote.
 =================
 
 Run r29 is a clean-checkout ``make signoff`` of commit 39dfe92 at 8
-threads, started at the beginning of this work. Its databases match those
-on which runs r28 and r30 build, byte for byte, as listed below.
+threads. It was stopped in the flow's finish, after its second ECO round,
+because from there on commit 37b4287 adds the patch step. The patch step
+of commit 4750652 (``make -f flow/Makefile eco-patch``, the step of
+37b4287) and the flow's finish were then run in run r29's folder. Every
+database matches the one of runs r22, r28 or r30 byte for byte, as listed
+below.
 
 ==================  ============  =====================================
 Database            Checksum      Same as
@@ -157,11 +161,20 @@ Database            Checksum      Same as
 ``5_1_grt.odb``     83dcfaf6      run r22
 ``5_2_route.odb``   222a902d      run r22
 ``5_2_eco_1.odb``   29b6017c      run r28, first ECO round
+``5_2_eco.odb``     9a14e71c      run r28, second ECO round
+``5_2_eco_patch``   ee28db28      run r30, patch step
+``6_final.odb``     07d88b47      run r30, final database
+``6_final.v``       2b5d9655      run r30, final netlist
 ==================  ============  =====================================
 
 Its router gave run r22's counts pass for pass (17,902, 4,807, 4,563, 80,
 0, then 701, 70, 27, 0 and 131, 39, 22, 0 after the diode rounds), and its
-first ECO round run r28's (18,751, 5,296, 4,726, 121, 1, 0).
+first ECO round run r28's (18,751, 5,296, 4,726, 121, 1, 0), and its
+second (18,829, 5,124, 4,627, 50, 4, 4, 0, then 872, 40, 17, 0). The patch
+step read the same two pins and made the same edit as in run r30. So a
+clean checkout of commit 4750652 builds run r30's final database, although
+not in one ``make signoff`` invocation, and its GDS, views and sign-off
+were not run again in run r29's folder.
 
 7. Not checked
 ==============
