@@ -11,7 +11,7 @@ failed ones too. Slacks are at the slow corner (setup) and the fast corner
 (hold), with 5% derates and the specification's uncertainty, after the
 flow's timing repair: with placement parasitics and ideal clocks up to run
 r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21
-and r23, and extracted by sign-off in runs r14, r18, r22, r25, r26, r28 and r30. Overflow
+and r23, and extracted by sign-off in runs r14, r18, r22, r25, r26, r28, r30 and r32. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -48,6 +48,7 @@ r28    bf4c41b  GDS and sign-off     +0.029    0.000     +0.111     0         0 
 r29    39dfe92  ECO round 2, stop    not read  not read  not read   0         0        not read
 r30    37b4287  patch and sign-off   +0.029    0.000     +0.111     0         0        878,603
 r31    37b4287  ECO round 1, trial   -0.213    not read  -0.114     0         0        not read
+r32    0e4af11  clean make signoff   +0.029    0.000     +0.111     0         0        878,603
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -87,5 +88,8 @@ r28's second-round database through the metal-only patch step of commit
 37b4287 and ran the rest of ``make signoff`` step by step, then the release
 run (record r30). Run r31 tried an ECO round that routes only its changed
 nets, on run r22's routed database, from a scratch copy of the stage; its
-slacks are the round's own extraction (record r31). runs/signoff.csv holds
-the main figures of run r30, written by ``signoff run --record``.
+slacks are the round's own extraction (record r31). Run r32 is one
+clean-checkout ``make signoff`` of commit 0e4af11 with the recording run,
+then the release run, which passed (record r32). runs/signoff.csv holds
+the main figures of runs r30 and r32, which are equal, written by
+``signoff run --record``.
