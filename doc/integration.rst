@@ -37,16 +37,19 @@ Clock gates                 96 ``sg13g2_slgcp_1``           r28, commit bf4c41b
 Standard-cell area, final   878,603 um2, fill excluded      r30, commit 37b4287
 Macro area                  901,705 um2                     r28, commit bf4c41b
 Power, workload             22.66 mW at the typical corner  r30, commit 37b4287
-Sign-off verdict            SIGNOFF PASS (release)          r30, commit db31c92
+Sign-off verdict            SIGNOFF PASS (release)          r32, commit 0e4af11
 ==========================  ==============================  =====================
 
-The block is signed off. The release run on run r30's build passed every
+The block is signed off. The release run on the build of run r32, one
+clean-checkout ``make signoff`` of commit 0e4af11 whose final database
+equals run r30's byte for byte, passed every
 check: routing, antenna, DRC, LVS, IR drop, power, the clock checks, the
 electrical limits, and setup and hold at every corner in both modes (worst
 setup +0.029 ns at the slow corner, worst hold +0.111 ns at the fast
 corner). The skew of ``clk`` is over the budget of the HTP specification
 (section 8.2), which sign-off does not judge, and setup and hold are met
-with that skew. The views committed under ``views/`` are run r30's.
+with that skew. The views committed under ``views/`` are run r30's, and
+run r32 wrote them again unchanged.
 
 2. Views
 ========

@@ -46,7 +46,8 @@ buffer word holds C, M, Y and K of column 2w in bytes 0 to 3 and of column
 ============
 
 The places below are those of the final database of run r30 (commit
-37b4287), the same as run r18's. They were read from it with
+37b4287), which run r32 (commit 0e4af11) rebuilt byte for byte, the same
+as run r18's. They were read from it with
 ``flow/memory_map.tcl``, which prints
 each macro's master, size, lower-left corner after orientation, orientation,
 pin edge and placement status:
