@@ -19,7 +19,8 @@ plan, R16 to R19 from writing the specification, and R20 onward from the
 review of later floorplan and clock-tree changes (section 3). Of these, R29
 to R32 cover the clock step of the ECO stage, R33 to R36 the clock
 branch balancing option, and R37 to R43 the revised clock step of the ECO
-stage.
+stage. Findings R44 onward cover the designed clock tree and the gap between
+the two middle lattice rows (section 4).
 
 2. Findings
 ===========
@@ -648,3 +649,280 @@ places are in um of the core.
      - Name the tie cells and nets without the hierarchy separator, and
        check that the SPEF reads back without STA-1650.
      - the ECO stage's log; sign-off electrical checks
+
+4. Designed clock tree and macro gap
+====================================
+
+The change builds the upper levels of both clock trees by script. The clock
+gates are placed with their registers, the registers on no gate get leaves
+of their own, drivers of at most 8 loads are built level by level up to one
+driver a region, and repeated feeds join each region to its clock port. The
+tree builder then makes only the trees below the gates, and buffer pads are
+added bottom up until the branches meet. The change also sets the two middle
+lattice rows 7.56 um apart and adds a check of the gaps between macros.
+
+The change was worked through on its clock tree step's database and log.
+The step was run again during the review, after density caps were added at
+the pin channels' mouths, and every figure below comes from that second
+database. It was timed in read-only OpenROAD sessions at the slow, typical
+and fast corners, with the ORFS platform's standard-cell Liberty, the kit
+view's SRAM Liberty (-55 C at the fast corner), placement parasitics from the
+project's layer resistance and capacitance, and the flow's functional
+constraints with propagated clocks and the 5% derates. The clock skew script
+was run at all three corners. The floorplan check was run on the change's
+placed database and on three edited copies of it, with two lattice macros
+abutting, with the error buffer touching a lattice macro at one corner, and
+with it 1 um off that corner diagonally. The build step of the clock tree
+script was replayed twice in memory on the step's placement database, and
+once more together with the tree builder, to see where each cell lands.
+Nothing was routed or extracted, the kit's DRC deck was not run on the gap,
+and shift-mode timing, IR drop and the ECO stage were not run on the new
+tree, so no finding below rests on them. The clock tree script was still
+being revised while the review ran. The findings hold for the script that
+built the database above. Its later revisions (gates split into branches
+where their registers lie on both sides of a lattice row, spans on the
+designed levels, five pad rounds with placement between them) were not
+worked through.
+
+The findings are listed below, with severities as in section 3. Slews are at
+the typical corner and places in um of the core. Arrivals are without the
+derates, as the clock skew script reads them, except where a timing path is
+quoted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case or concern
+     - Fix or recommendation
+     - Covered by
+   * - R44
+     - none
+     - A register leaf in pin channel 1 was traced from each port.
+       ``u_lattice_banks/ring_owns`` at (163.7, 929.9) hangs from the
+       ``clk`` root at (849.6, 0.0), six pads and two feed repeaters at x
+       853 to 866 east of the lattice block, the channel 1 region driver at
+       (660.5, 926.1), seven pads and a level driver at x 162 to 171 in the
+       channel, and a leaf of its own at (175.7, 926.1). No driver sits on
+       a macro or its halo. The worst slew on the path is 0.107 ns, at the
+       first pad on the 838 um root net, and the register sees 0.023 ns. It
+       arrives at 1.616 ns against 1.519 to 1.674 ns for all ``clk`` pins.
+       The ``ring_clk`` register ``u_ring_node/send_index[7]`` at (63.4,
+       952.6) hangs from its root at (922.1, 1152.9), one repeater at
+       (801.6, 948.8), the region driver at (461.3, 945.0) and two levels,
+       with 0.077 ns at most on the path, 0.039 ns at the register, and
+       0.651 ns against 0.558 to 0.652 ns. The long wire to ``ring_owns`` of
+       R27 is gone. No fault was found.
+     - None needed.
+     - sign-off clock slew check
+   * - R45
+     - minor
+     - The script says that a designed net longer than 400 um gets
+       repeaters, but only the feeds from the ports do. Above the leaves
+       the levels are split by count alone, so 25 of the 288 designed nets
+       are over 400 um (half perimeter), and 7 of them have a load over 150
+       ps. The longest are ``htp_clk_east_gates_3_l1`` (1,405 um, 8 loads,
+       0.252 ns) and ``htp_clk_east_gates_2_l2`` (1,397 um, 0.258 ns). In
+       pin channel 2 the region driver at (708.5, 476.3) reaches the leaves'
+       driver at the channel's west end over 758 um, and the first pad there
+       sees 0.164 ns. Ten pads follow in series before the leaf of
+       ``in_flight[0]`` at (51.8, 476.3), which itself sees 0.055 ns and
+       arrives at 1.636 ns. These nets set the latest pins at the fast corner
+       (R51).
+     - Bound the span of every designed level, or repeat every designed net
+       as the feeds are. The spans of the revision under way (240 um at the
+       first level, doubling at each) need the same count on its database.
+     - clock-budget, through R51; sign-off clock slew check for the
+       registers below
+   * - R46
+     - serious
+     - The tree builder moves the clock gates that the script has placed. In
+       a replay of the step on its placement database, 95 of the 96 gates
+       moved during the tree builder, 6 of them onto a lattice macro, from
+       which detailed placement pushed them to the nearest row. The script
+       puts ``u_tetra_interp/product_gate`` at (876.8, 363.3), east of the
+       lattice block with 132 of its 176 registers, and classes it under the
+       east region's ``gates_3`` level driver at (1089.1, 325.1). The tree
+       builder moves it to (661.4, 346.1) on ``lattice_b3_hi``, and it ends
+       at (661.4, 241.9) in the south-west band, with no pads, on the level
+       driver's net of 8 loads and 1,405 um. Its CLK pin sees 0.214 ns, and
+       its tree builder leaf ``clkbuf_5_9_0`` at (649.0, 241.9) drives
+       ``product[10]`` at (1091.5, 347.8) over 673 um, at 0.178 ns.
+     - Place the gates on legal sites where the script wants them and hold
+       them FIRM through the tree builder, then release them. In the replay
+       with the gates FIRM, none of the 96 moved.
+     - sign-off clock slew check; the ECO stage's clock step log
+   * - R47
+     - serious
+     - A gate whose registers lie on both sides of a lattice row gets a tree
+       across the row. ``u_lattice_banks/side_gate`` has 79 registers, 14 in
+       channel 2, 14 in the south-west band and 49 in the east region. The
+       middle of them, (743.3, 445.6), lies on ``lattice_b3_hi``, so the
+       script puts the gate beside the nearest register in channel 2, and it
+       ends at (509.3, 453.6) after the tree builder. Its leaf
+       ``clkbuf_4_1_0`` at (585.1, 453.6) drives ``out_fractions[5]`` at
+       (13.0, 192.8) across ``lattice_b2_hi`` over 853 um, at 0.287 ns, the
+       worst register clock pin of the block. 17 of the 96 gates have
+       registers in more than one region, and the database has 66 clock pins
+       over 150 ps, 36 of them register clock pins, all with placement
+       parasitics.
+     - Build a branch for each side of the row, as the revision under way
+       does, and measure its slews on a new database. Sharing a gate between
+       two sides of a lattice row should be the exception, stated with its
+       reason in the specification.
+     - sign-off clock slew check; the ECO stage's clock step log
+   * - R48
+     - none
+     - Moving a gate to its registers can lengthen its enable path. At slow,
+       ``product_gate`` keeps 6.744 ns of setup slack on ``GATE`` and 2.228
+       ns on ``SCE``, and the least ``GATE`` slack of all 96 gates is 1.318
+       ns (``u_config_regs/spare_gate``). ``SCE`` paths did fail before the
+       step's repair, worst ``u_config_regs/select_gate`` at -1.994 ns, and
+       the least after it is 0.133 ns (``input_curve[0].gate``). They are
+       timed at the pixel clock only because the flow's constraints leave
+       ``scan_en`` free, with its input delay counted from a register clock
+       at 2.609 ns while the gate's clock arrives at 1.352 ns (path figures).
+       The mode constraints hold ``scan_en`` constant (0 in functional mode,
+       1 in shift), so sign-off does not time this path. No fault was found
+       on the functional enables.
+     - None needed.
+     - sign-off setup at slow on the ``GATE`` pins
+   * - R49
+     - serious
+     - At slow, the path from ``u_config_regs/macro_claim`` to
+       ``lattice_b1_lo`` pin ``A_ADDR[7]`` has -0.204 ns of setup slack. The
+       launching clock arrives at 2.589 ns through the east region's leaves
+       and the SRAM clock at 2.379 ns through the channel 1 feed, the two
+       share only the root (0.018 ns of pessimism removed), and the SRAM's
+       setup time is 0.687 ns. Without derates the SRAM clock is the later
+       one (2.504 against 2.466 ns), so the 0.21 ns comes from the derates
+       on two separate branches of about 2.4 ns. The data path takes 10.1 ns
+       through ``sg13g2_buf_1`` fan-out with slews up to 1.56 ns. Five of the
+       eight lattice SRAMs miss input setup at slow (-0.20 to -0.05 ns), and
+       the step's repair stopped at -0.190 ns with 8 endpoints left. Read
+       paths keep 0.75 to 1.56 ns at slow, hold into the SRAMs at fast is
+       0.00 (``lattice_b1_hi``) to 0.09 ns, and hold out of ``A_DOUT`` is
+       2.28 ns or more.
+     - Repair the lattice address and enable fan-out before the tree step,
+       as R38 asks, and give the pads a target for the SRAM clocks no earlier
+       than their launching registers, so that the derates do not take the
+       input margin.
+     - sign-off setup at slow on the lattice input paths
+   * - R50
+     - minor
+     - The clock skew script removes the derates, so a hold check sees more
+       skew than the budget is held to. On the scan link from
+       ``u_error_buffer/head_word[42]`` to ``g_pending[1].data[44]`` at
+       fast, two neighbours on the ``head_gate`` and
+       ``g_pending[1].pending_gate`` branches, the clocks arrive at 1.070
+       and 1.165 ns without derates (0.095 ns, within 0.135 ns) and at 1.016
+       and 1.224 ns with them. Less 0.032 ns of common path pessimism, the
+       check sees 0.176 ns. The branches part at the east region driver
+       (0.320 ns), and the capture side carries 4 pads. Hold slack is 0.000
+       ns with derates (reported as violated) and 0.086 ns without. The
+       step's log ends at +0.050 ns, read without estimating parasitics
+       again after its last detailed placement. The step's own skew line
+       reads derated late arrivals (0.263 ns at slow), where the clock skew
+       script reads 0.254 ns.
+     - Report the derated skew after pessimism removal next to the plain
+       one and hold the budget to it, or take the derates' share out of the
+       budget. Put pads where they are common to more pins, and estimate
+       parasitics before the step reports its slack.
+     - clock-budget, once changed; sign-off hold at fast
+   * - R51
+     - serious
+     - The clock skew script gives ``clk`` 0.254 ns at slow, 0.155 ns at
+       typical and 0.161 ns at fast, where the budget is 0.135 ns, so
+       clock-budget fails. ``ring_clk`` is at 0.128, 0.093 and 0.077 ns. The
+       pads are judged at slow only, and the rounds stop at the cap of three
+       while pads are still going in (255, 65 and 41, 361 in all, at most 15
+       in series, in front of the error buffer). The step's log gives 0.195
+       ns after the third round and 0.263 ns once the pads were legalized,
+       with no round after that. A pad takes 0.103 to 0.106 ns at slow and
+       0.044 ns at fast, against the 0.12 ns that the script counts. At fast
+       the latest pin is ``u_pixel_reset_sync/capture`` (1.188 ns), behind
+       13 pads and the designed nets of 755 and 880 um of R45, and the
+       earliest is ``input_curve[0].knot_register[21].value[7]`` (1.028 ns).
+     - Judge each round at fast as well as slow, count stages from the
+       measured pad delay, legalize before each round, and report when the
+       cap ends the rounds with pads still going in. Bounded nets (R45) and
+       fixed gates (R46) leave less to pad.
+     - clock-budget
+   * - R52
+     - none
+     - ``ring_clk`` got no pads in any round and meets its budget at every
+       corner. The two stages of each synchronizer sit on one leaf or on
+       neighbouring leaves (``idle_sync`` 78 um apart, 0.922 and 0.940 ns at
+       slow with derates). Stage to stage, setup slack at slow is 8.63 ns or
+       more on ``clk`` and 18.91 ns or more on ``ring_clk``, and hold at fast
+       0.15 ns or more. The crossing paths keep 7.54 ns or more against their
+       bound of one ``clk`` period. No fault was found.
+     - None needed.
+     - sign-off timing and clock-domain crossing checks
+   * - R53
+     - none
+     - The gap between the back edges of the b0/b1 hi and b2/b3 lo rows runs
+       from y 711.56 to 719.12. In the floorplan database no row lies within
+       5 um of it, the back halos of both rows cover it as hard blockages,
+       and only the 22 TopMetal1 straps cross it, with no Metal5 strap. No
+       cell is in it after the tree step. The SRAM's Metal2 obstruction
+       reaches 0.025 um from its back edge, so facing Metal2 stands 7.61 um
+       apart against the 0.21 um of rule M2.b. With the NWell 0.225 um past
+       the macro edge that the specification gives, the two NWells stand
+       7.11 um apart against the 1.8 um of NW.b1. After global placement the
+       south-west band, now 7.56 um lower, is at 60.8% and the east region
+       at 62.6%, within 65%. A copy with ``lattice_b2_lo`` moved to abut
+       ``lattice_b0_hi``, as the new planted fault does, fails the gap item
+       at 0.000 um. No fault was found by geometry.
+     - None for the flow. The kit's deck on the next routed layout shows
+       whether the 1,297 M2.b markers of record r26 are gone.
+     - sign-off DRC
+   * - R54
+     - minor
+     - The gap item skips every pair of macros that overlap in neither x nor
+       y, so it passes a pair that touches at a corner or stands diagonally
+       closer than 7.56 um, although the kit's deck measures M2.b in every
+       direction. With the error buffer moved to touch ``lattice_b1_lo`` at
+       (843.28, 1171.80) the item passes ("closest 7.560 um"), and it passes
+       with the error buffer 1 um off that corner as well, while the place,
+       keep-out and pin items fail. The specification and the item's comment
+       say that every pair of macros is held to 7.56 um.
+     - Measure the distance between the boxes of every pair, corners
+       included, and add a corner case to the planted faults.
+     - final-floorplan
+   * - R55
+     - none
+     - Determinism, fanout, the tree builder's net list and the places of
+       the designed cells were worked through. Two replays of the build gave
+       the same 384 cells and places, and the same log lines as the step. No
+       clock net has more than 8 loads, the tree builder's dummy loads
+       included. All 96 gates of the design hang on a port net and their 96
+       nets go to the tree builder, which skips ``u_error_buffer/stage_clk``
+       with its single register, and all 5,746 ``clk`` and 482 ``ring_clk``
+       clock pins have a propagated arrival. The script places none of its
+       288 cells on a macro, and the 10 within 10 um of one stand 5 um off a
+       pin edge. The root and region drivers are bounded only by the number
+       of regions and classes (4 and 5 here). Building twice on one database
+       stops with FLW-913. No fault was found.
+     - None needed.
+     - none needed
+   * - R56
+     - minor
+     - The HTP specification (section 8.1) still describes the tree
+       builder's trunk, its second tree with delay buffers at the root and
+       the branch balancing option that the change deletes, and the script
+       cites that section as its description. Section 9.1 says that the flow
+       keeps the PDK's Liberty revision, which the change replaces with the
+       platform's copy in every stage. The settings and the floorplan script
+       cite record r33, which does not exist, and section 6.2 does not
+       mention the density caps at the channel mouths. The script says that
+       its cells are named ``htp_clk_*``, but a cell with one load goes into
+       that load's module with a number appended
+       (``u_lattice_banks/lattice_b1_lo/htp_clk_macro_56154``), and
+       ``sinks_below`` is never called.
+     - Describe the designed tree in section 8.1 with its levels, pads and
+       limits, correct section 9.1, write record r33 before it is cited, and
+       correct the script's comments.
+     - open

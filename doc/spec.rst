@@ -533,9 +533,9 @@ core that the row grid (0.48 x 3.78 um) snaps to 1,782.72 x 1,171.80 um:
    free core       2,088,991 - 901,706  = 1,187,285 um2
    utilization     668,528 / 1,187,285  = 56.3%
 
-The lattice block (843.3 x 905.4 um) and the south-west band (266 um) fill
-the core's height, and the error buffer (784.5 um) fits beside the lattice
-block with a 155 um gap.
+The lattice block (843.3 x 912.9 um) and the south-west band (258.9 um)
+fill the core's height, and the error buffer (784.5 um) fits beside the
+lattice block with a 155 um gap.
 
 6.2 Regions
 -----------
@@ -550,9 +550,9 @@ below.
 ===============  ======================================  =======================================================
 Region           Place                                   Contents
 ===============  ======================================  =======================================================
-Lattice block    x 0 to 843.3, y 266.4 to 1,171.8        four rows of two macros 10 um apart, two 70 um channels
+Lattice block    x 0 to 843.3, y 258.9 to 1,171.8        four rows of two macros 10 um apart, two 70 um channels
 Pin channels     inside the lattice block                lo/hi select, capture flops, address and data fan-out
-South-west band  x 0 to 853.3, y 0 to 256.8              ingress, input curves, output curves, registers
+South-west band  x 0 to 853.3, y 0 to 249.3              ingress, input curves, output curves, registers
 Error buffer     x 998.2 to 1,782.7, y 835.3 to 1,171.8  R0, pins face south onto the lanes
 East region      x 853.3 to 1,782.7, y 0 to 1,171.8      rotation and multipliers, matrix, lanes, egress, ring
 ===============  ======================================  =======================================================
@@ -560,7 +560,17 @@ East region      x 853.3 to 1,782.7, y 0 to 1,171.8      rotation and multiplier
 The lattice rows from north to south are b0/b1 lo (R0, pins down),
 channel 1, b0/b1 hi (MX, pins up), b2/b3 lo (R0, pins down), channel 2 and
 b2/b3 hi (MX, pins up). Two macros and their gap are 843.28 um wide, and
-four rows with two channels are 905.36 um tall. Channel 1 opens into the
+four rows with two channels and the gap between the middle rows are
+912.92 um tall. Every pair of facing macro edges stands apart: 10 um
+between the two columns and 7.56 um between the b0/b1 hi and b2/b3 lo
+rows, whose back edges face each other. With the rows abutting, the kit's
+back-end deck found 1,297 M2.b markers where the Metal2 shapes of the two
+SRAM layouts stood 0.05 um apart (record r26). The gap is two row heights,
+so that no placement row survives between the 2.5 um row cuts on either
+side, and it holds the SRAM's NWell, which reaches 0.225 um past the
+macro's edge, 7.1 um from its neighbour's. No net needs the gap, because
+it is closed at the core's west edge. The floorplan check holds every pair
+of macros to at least 7.56 um. Channel 1 opens into the
 gap between the lattice block and the error buffer, where the ring pins
 and the ring node sit, and channel 2 opens into the east region. Each
 region's starting density must stay at 65% or less while the whole stays
@@ -719,9 +729,8 @@ it repaired against. The margins and their reasons are listed below.
 =====================  ========  ========  ==================================================
 Step                   Setup     Hold      Reason
 =====================  ========  ========  ==================================================
-Placement to global    0.05 ns   0.05 ns   the flow's cell views read slower than
-route                                      sign-off's (below), and other corners keep
-                                           some slack
+Placement to global    0.05 ns   0.05 ns   extraction and the other corners keep some
+route                                      slack
 ECO stage              0.3 ns    0.1 ns    the block is routed again after the repair, and
                                            unchanged nets then change load (run r27: setup
                                            +0.058 to -0.264 ns, hold +0.051 to -0.062 ns)
@@ -734,15 +743,16 @@ routed. A constant that synthesis leaves across a unit's edge, such as
 most 8 loads each, because timing treats it as a constant and
 ``repair_design`` leaves its slew alone.
 
-The flow times the standard cells with the PDK's Liberty revision, which
-gives each input pin a capacitance range, while sign-off reads the ORFS
-platform's copy, which holds the nominal capacitance. OpenSTA loads late
-paths with the upper end of the range and early paths with the lower end.
-On the final layout of run r28 the flow's setup slack lay 0.075 ns below
-sign-off's on average and up to 0.37 ns below it, and the worst endpoint
-read -0.165 ns in the ECO stage against sign-off's +0.029 ns (record of
-the ECO stage's reading, run r28). The flow keeps the PDK's revision, so
-every margin in the table holds that difference on top.
+Every stage of the flow, synthesis included, times the standard cells with
+the ORFS platform's Liberty, the views that sign-off reads. Until run r32
+the flow read the PDK's revision, which gives each input pin a
+capacitance range, and on the final layout of run r28 its setup slack lay
+0.075 ns below sign-off's on average and up to 0.37 ns below it (record of
+the ECO stage's reading, run r28). The SRAMs are read from the kit's view
+in both. Sign-off takes the 1024x64 SRAM's Liberty from the platform, whose
+copy differs from the kit's in one line, the capacitance limit of the
+``A_DOUT`` bus written with a unit. The flow's and sign-off's slack on the
+closing database are compared in record r33.
 
 9.2 Metal-only patch
 --------------------

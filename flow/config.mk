@@ -35,7 +35,9 @@ export NUM_CORES ?= 8
 # out the withdrawn 1024x32 shape (scripts/make_sram_view.sh).
 SRAM_VIEW   = build/kit/sg13g2_sram
 SRAM_SHAPES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
-CELL_LIB    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Standard cells are timed with the ORFS platform's Liberty, the views that
+# sign-off reads, in every stage (record r33).
+CELL_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 export ADDITIONAL_LEFS = $(foreach shape,$(SRAM_SHAPES),$(SRAM_VIEW)/lef/$(shape).lef)
 export ADDITIONAL_GDS  = $(foreach shape,$(SRAM_SHAPES),$(SRAM_VIEW)/gds/$(shape).gds)
@@ -139,17 +141,21 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_buffer $(CTS_LEAF_BUFFER) \
                                 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 
-# Branch balancing after the tree (flow/clock_balance.tcl, run r23)
-export CLOCK_BALANCE         ?= 0
-export CLOCK_MAX_WIRE_LENGTH ?= 600
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+
+# Pin channel 2's east mouth, where every net of the channel leaves on
+# Metal3 or Metal5, is the one congested place. With the designed clock
+# tree the router left 2 overflows there after its stock 30 extra
+# iterations and none after 37 (record r33).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 export SKIP_REPORT_METRICS = 1
 

@@ -8,15 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(HTP_FLOW_SDC)
 estimate_parasitics -placement
 
-# Balancing the branches moves the mean arrival, so the constraints are
-# read once more after it. Off by default: run r23's global route did not
-# close with it.
-if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE)} {
-    source flow/clock_balance.tcl
-    detailed_placement
-    read_sdc $::env(HTP_FLOW_SDC)
-    estimate_parasitics -placement
-}
+# The designed levels are padded to their latest branch (flow/clock_tree.tcl),
+# which moves the mean arrival, so the constraints are read once more.
+clock_tree::balance
+detailed_placement
+read_sdc $::env(HTP_FLOW_SDC)
+estimate_parasitics -placement
+clock_tree::report "after placement"
 repair_timing_helper
 
 detailed_placement

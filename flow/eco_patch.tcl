@@ -26,7 +26,7 @@ foreach corner {slow fast} {
 # Libraries and database
 # ----------------------------------------------------------------------------
 
-set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_dir build/kit/sg13g2_sram/lib
 set shapes   {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -40,7 +40,7 @@ set odb [environment EXCEPTION_ODB $results/6_final.odb]
 if {![info exists ::env(PDK_ROOT)]} {
     fail "PDK_ROOT is not set"
 }
-set libraries [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach shape {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
     lappend libraries build/kit/sg13g2_sram/lib/${shape}_slow_1p08V_125C.lib
 }

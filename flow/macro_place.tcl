@@ -34,13 +34,14 @@ set east  [expr {double([$core dx]) / $dbu}]
 
 set lattice_row     191.34
 set lattice_channel 70.00
+set lattice_gap     7.56
 set lattice_column  426.64
 set buffer_width    784.48
 set buffer_height   336.46
 
 set row_a [expr {$north - $lattice_row}]
 set row_b [expr {$row_a - $lattice_channel - $lattice_row}]
-set row_c [expr {$row_b - $lattice_row}]
+set row_c [expr {$row_b - $lattice_gap - $lattice_row}]
 set row_d [expr {$row_c - $lattice_channel - $lattice_row}]
 
 set macro_places [list \
@@ -159,4 +160,15 @@ foreach {y1 y2} [list [expr {$row_b + $lattice_row}] $row_a [expr {$row_d + $lat
     create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu + $y1}] \
                                   [expr {double([$core xMin]) / $dbu + 2 * $lattice_column - 10.0}] [expr {double([$core yMin]) / $dbu + $y2}]] \
         -max_density 50
+}
+
+# Every net of a channel leaves it through its east mouth, so the cells
+# east of the mouth are held to 60%. With the lattice rows set apart the
+# placer filled the 95 um beyond channel 2's mouth to 76% (63% before), and
+# global route overflowed there (record r33).
+foreach {y1 y2} [list [expr {$row_b + $lattice_row}] $row_a [expr {$row_d + $lattice_row}] $row_c] {
+    set mouth_x [expr {double([$core xMin]) / $dbu + 2 * $lattice_column - 10.0 + $halo_um}]
+    create_blockage -region [list $mouth_x [expr {double([$core yMin]) / $dbu + $y1 - 30.0}] \
+                                  [expr {$mouth_x + 95.0}] [expr {double([$core yMin]) / $dbu + $y2 + 30.0}]] \
+        -max_density 60
 }

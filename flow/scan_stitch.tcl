@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 if {[info exists ::env(LIB_FILES)]} {
     set libraries $::env(LIB_FILES)
 } else {
-    set libraries [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
             if {[$master isBlock]} {

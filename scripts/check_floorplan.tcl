@@ -83,6 +83,7 @@ set supply_layers      {Metal1 Metal5 TopMetal1}
 # once the database is read.
 set lattice_row     191.34
 set lattice_channel 70.00
+set lattice_gap     7.56
 set lattice_column  426.64
 set lattice_width   843.28
 set buffer_width    784.48
@@ -155,7 +156,7 @@ set north [um [$core dy]]
 set east  [um [$core dx]]
 set row_a [expr {$north - $lattice_row}]
 set row_b [expr {$row_a - $lattice_channel - $lattice_row}]
-set row_c [expr {$row_b - $lattice_row}]
+set row_c [expr {$row_b - $lattice_gap - $lattice_row}]
 set row_d [expr {$row_c - $lattice_channel - $lattice_row}]
 set planned_macros [list \
     lattice_b0_lo 0.00            $row_a R0 \
@@ -192,6 +193,40 @@ foreach {name x_um y_um orient} $planned_macros {
 }
 if {[llength $macros] != [llength $found_macros]} {
     item MISS macro_count "[llength $macros] macros in the design, [llength $found_macros] planned"
+}
+
+# Every two macros stand at least the gap between the lattice rows apart (HTP specification, section 6.2), so that the kit's spacing
+# rules hold between the shapes that two SRAM layouts draw at their edges.
+set gap_faults {}
+set closest ""
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    lassign [box_list [[lindex $macros $i] getBBox]] ax1 ay1 ax2 ay2
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        lassign [box_list [[lindex $macros $j] getBBox]] bx1 by1 bx2 by2
+        set x_overlap [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+        set y_overlap [expr {min($ay2, $by2) - max($ay1, $by1)}]
+        if {$x_overlap > 0 && $y_overlap > 0} {
+            set gap [expr {-min($x_overlap, $y_overlap)}]
+        } else {
+            # Euclidean, as the kit's spacing rules measure a corner too
+            set gap [expr {round(hypot(max(0, -$x_overlap), max(0, -$y_overlap)))}]
+        }
+        set pair "[[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
+        if {$closest eq "" || $gap < [lindex $closest 0]} {
+            set closest [list $gap $pair]
+        }
+        if {$gap < round(($lattice_gap - $place_tolerance_um) * $dbu)} {
+            lappend gap_faults [format "%s %.3f um apart" $pair [um $gap]]
+        }
+    }
+}
+if {$closest eq ""} {
+    item MISS macro_gaps "fewer than two macros"
+} elseif {[llength $gap_faults]} {
+    item MISS macro_gaps "[llength $gap_faults] pairs under $lattice_gap um, first [lindex $gap_faults 0]"
+} else {
+    item PASS macro_gaps [format "every two macros at least %.2f um apart (closest %.3f um, %s)" $lattice_gap \
+                              [um [lindex $closest 0]] [lindex $closest 1]]
 }
 
 # ----------------------------------------------------------------------------

@@ -56,7 +56,7 @@ foreach name {PDK_ROOT FLOW_HOME} {
     }
 }
 
-set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_dir build/kit/sg13g2_sram/lib
 
 set libraries [list $cell_dir/sg13g2_stdcell_$cell_view($corner).lib]

@@ -169,6 +169,14 @@ command = "signoff/faults/link_build.sh results/3_3_place_gp.odb reports/synth_u
 says    = "MISS macro_lattice_b0_lo"
 needs   = ["$work/results/ihp-sg13g2/htp/base/3_3_place_gp.odb"]
 
+# two lattice macros abutting in the final database (make signoff)
+[[fault]]
+name    = "macros_abut"
+build   = "signoff/faults/plant.sh macros_abut"
+command = "signoff/faults/link_build.sh results/6_final.odb reports/synth_units.txt && make final-floorplan WORK_HOME=build/faults/flow"
+says    = "MISS macro_gaps"
+needs   = ["$work/results/ihp-sg13g2/htp/base/6_final.odb"]
+
 # scan input left open in the final database (make signoff)
 [[fault]]
 name    = "scan_input_open"

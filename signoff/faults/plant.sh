@@ -38,11 +38,14 @@ case ${1:-} in
     scan_input_open)
         plant_db scan_input_open 6_final.odb
         ;;
+    macros_abut)
+        plant_db macros_abut 6_final.odb
+        ;;
     clock_pin_open)
         plant_db clock_pin_open 6_final.odb
         ;;
     *)
-        echo "usage: plant.sh withdrawn_netlist|withdrawn_gds|scan_register_bypassed|macro_flipped|scan_input_open|clock_pin_open"
+        echo "usage: plant.sh withdrawn_netlist|withdrawn_gds|scan_register_bypassed|macro_flipped|macros_abut|scan_input_open|clock_pin_open"
         exit 1
         ;;
 esac

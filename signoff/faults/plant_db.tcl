@@ -49,6 +49,30 @@ switch $fault {
         $macro setPlacementStatus $status
         set planted "[$macro getName] turned to MX"
     }
+    macros_abut {
+        # lattice_b2_lo moves north until it touches lattice_b0_hi, as the
+        # rows stood before they were set apart.
+        set moving ""
+        set fixed ""
+        foreach inst $instances {
+            if {[[$inst getMaster] isBlock] && [string match *lattice_b2_lo/* [$inst getName]]} {
+                set moving $inst
+            }
+            if {[[$inst getMaster] isBlock] && [string match *lattice_b0_hi/* [$inst getName]]} {
+                set fixed $inst
+            }
+        }
+        if {$moving eq "" || $fixed eq ""} {
+            puts "FAIL plant_db: no lattice_b2_lo or lattice_b0_hi macro"
+            exit 1
+        }
+        set status [$moving getPlacementStatus]
+        $moving setPlacementStatus PLACED
+        lassign [$moving getLocation] x y
+        $moving setLocation $x [expr {$y + [[$fixed getBBox] yMin] - [[$moving getBBox] yMax]}]
+        $moving setPlacementStatus $status
+        set planted "[$moving getName] moved to abut [$fixed getName]"
+    }
     scan_input_open {
         set iterm [first_register $instances SCD]
         $iterm disconnect
