@@ -926,3 +926,19 @@ quoted.
        limits, correct section 9.1, write record r33 before it is cited, and
        correct the script's comments.
      - open
+
+The findings were taken up as follows before the closing run (run r34,
+commit 9eff9c0). The clock tree script holds the gates where it placed them
+through the tree builder (R46) and builds a split gate's tree by branch
+(R47), and its five pad rounds are placed legally one after another (R51).
+The three trials of record r33 that followed were read at global route and
+none meets the skew budget there (R51 stays open). The floorplan check
+measures the distance between two macros that do not face each other as a
+diagonal, and the review's corner and diagonal copies now fail it (R54).
+Section 8.1 of the HTP specification describes the designed tree, section
+9.1 the cell views, section 6.2 the caps at the channel mouths, record r33
+exists, and the script's comments name where its cells go (R56). Repeaters
+on designed nets other than the feeds (R45) and a skew figure with
+derates (R50) were not taken up; the budget of section 8.2 is defined
+without them. The lattice input paths of R49 are left to the repair of
+global route and the ECO stage, whose result is in record r34.

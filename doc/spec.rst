@@ -575,7 +575,10 @@ gap between the lattice block and the error buffer, where the ring pins
 and the ring node sit, and channel 2 opens into the east region. Each
 region's starting density must stay at 65% or less while the whole stays
 at 56%. The placer is given no fences, and the floorplan script reports
-each region's density after global placement. Macro halos are set by the
+each region's density after global placement. Every net of a pin channel
+leaves it through its east mouth, so the 95 um of cells east of each mouth,
+30 um beyond the channel on either side, are held to 60% (record r33).
+Macro halos are set by the
 floorplan script: 10 um at the sides and none along a pin edge, because
 the platform's default of 40 um would fill a 70 um channel. Rows that end
 within 2.5 um of a macro edge are cut, pin edges included, because a cell's
@@ -619,35 +622,77 @@ Nothing is drawn on TopMetal2. Signals route on Metal2 to Metal5.
 8.1 Clock tree
 --------------
 
-``clk`` enters on the south edge at about x 850 and ``ring_clk`` on the
-north edge between x 865 and 985. Clock gates (``sg13g2_slgcp_1`` behind
-``htp_clock_gate``, test enable on ``scan_en``) gate every register group
-written by the ring and every pipeline stage by its valid bit. The tree
-builder makes each clock's tree in the levels below.
+``clk`` enters on the south edge at x 850 and ``ring_clk`` on the north edge
+at x 922. Clock gates (``sg13g2_slgcp_1`` behind ``htp_clock_gate``, test
+enable on ``scan_en``) gate every register group written by the ring and
+every pipeline stage by its valid bit. The sinks of each clock are listed
+below (run r32's database).
 
-=========================  ===================================================
-Level                      Structure
-=========================  ===================================================
-Trunk                      H-tree over the ungated registers, repeaters
-                           ``sg13g2_buf_8`` at most 100 um apart
-Gates and macros           second tree over the clock gates and the nine SRAM
-                           clock pins, clusters of four, balanced against the
-                           trunk by ``sg13g2_buf_8`` delay buffers at its root
-Gated branches             an H-tree of its own below every clock gate
-Leaves                     clusters of at most 8 sinks within 60 um, each
-                           driven by one ``sg13g2_buf_4``
-=========================  ===================================================
+==========  ==========================  ==========================  ===========
+Clock       Registers behind a gate     Registers on no gate        SRAM pins
+==========  ==========================  ==========================  ===========
+clk         5,236 behind 88 gates       501                         9
+ring_clk    200 behind 8 gates          282                         none
+==========  ==========================  ==========================  ===========
 
-A leaf of at most 8 sinks meets the kit's fanout limit of 8, which binds
-clock nets too. Branch points that fall on a macro are moved to the nearest
-free site. For the leaves in the lattice pin channels that site lies at the
-lattice block's east edge, up to 840 um from the leaves, and the channel
-leaves are therefore not yet fed from inside the channels (run r18: 173 ps
-of clock slew at typical there, against 150 ps). Placing branch buffers
-without regard to the macros (``-no_obstruction_aware``) moved them into
-the channels and cut the worst slew at placement from 0.44 to 0.11 ns (run
-r17), but global route's hold repair then stalled at the lattice macros'
-data inputs (runs r17 and r20).
+The tree is designed by the clock tree script of the flow, which finds the
+ports, gates, registers and macros by query and derives the regions from
+the lattice macros: pin channel 1, pin channel 2, the south-west band and
+the east region. A pin channel joins the rest only round the lattice
+block's east end. The levels are listed below.
+
+=================  ==========================================================
+Level              Structure
+=================  ==========================================================
+Root               one ``sg13g2_buf_8`` at the clock port
+Feeds              ``sg13g2_buf_8`` repeaters at most 400 um apart, along the
+                   core's edge to a region's driver, and for a pin channel
+                   past the lattice block's east edge and then west along the
+                   channel
+Region             one ``sg13g2_buf_8`` at the weighted middle of the region's
+                   load
+Class              below each region driver, one tree of ``sg13g2_buf_8``
+                   drivers of at most 8 loads for each class of branch: SRAM
+                   clock pins, register leaves, and gates by the depth of their
+                   own tree (up to 8, 64 or 512 registers); a level's loads lie
+                   within 240 um, doubling at each level
+Gated branches     each gate sits at the middle of its registers and is held
+                   there; the tree builder makes its tree, clusters of at most
+                   8 within 60 um driven by ``sg13g2_buf_4``
+Split branches     a gate whose registers lie on both sides of a lattice row
+                   sits with the larger part, and the script builds a branch
+                   for each part, fed round the lattice block
+Register leaves    registers on no gate, at most 8 within 60 um, each leaf
+                   driven by a ``sg13g2_buf_4`` at its middle
+SRAM clock pins    each driven by a ``sg13g2_buf_4`` 5 um out from its pin edge
+=================  ==========================================================
+
+A class gathers branches of like depth, so that the delay that balances
+one class against another is added once, at the class's driver. After the
+tree builder the script pads the tree bottom up. At every buffer and gate,
+each load whose arrival range lies half a pad or more before the latest
+load gets a chain of ``sg13g2_buf_2`` pads (0.103 ns each at the slow
+corner), judged at the slow corner on placement parasitics. Five rounds
+are placed legally one after another, and a later round pads towards the
+first round's target at most. A leaf of at most 8 sinks meets the kit's
+fanout limit of 8, which binds clock nets too.
+
+Padding on placement parasitics does not survive global route: a net that
+runs round a macro is far longer routed than estimated, and the ECO stage
+gives some registers a clock buffer of their own. Record r33 gives the
+trials at global route, and the closing run's figures against release
+1.0's are listed below, in ns at slow / typical / fast. The skews are the clock-skew script's, derates removed, and
+the mean arrivals sign-off's.
+
+==========================  ===========================  ===========================
+Figure                      Run r32 (stock tree)         Run r35
+==========================  ===========================  ===========================
+clk skew, final             0.963 / 0.610 / 0.406        0.654 / 0.488 / 0.377
+ring_clk skew, final        0.271 / 0.179 / 0.125        0.111 / 0.072 / 0.051
+clk mean arrival, final     2.761 / 1.707 / 1.122        3.204 / 1.960 / 1.271
+Tree cells after the step   1,814, 38,859 um2            2,255, 41,265 um2
+Clock power, typical        5.95 of 22.66 mW             6.14 of 22.80 mW
+==========================  ===========================  ===========================
 
 The ECO stage on the routed block repairs the tree's last slow pins, SRAM
 clock pins included. A ``sg13g2_buf_4`` leaf whose sinks see 0.2 ns or more
@@ -656,8 +701,6 @@ more than 300 um from its leaf gets its own ``sg13g2_buf_4`` 20 um from the
 register, towards the leaf, so that the buffer stays on the register's side
 of any macro in between (design review, findings R29 and R30). The slow
 corner's 0.2 ns stands for the typical corner's 150 ps limit (finding R31).
-Balancing the gated branches after the tree (``CLOCK_BALANCE``, run r23) is
-an option of the flow and is off.
 
 8.2 Skew budget
 ---------------
@@ -748,10 +791,10 @@ the ORFS platform's Liberty, the views that sign-off reads. Until run r32
 the flow read the PDK's revision, which gives each input pin a
 capacitance range, and on the final layout of run r28 its setup slack lay
 0.075 ns below sign-off's on average and up to 0.37 ns below it (record of
-the ECO stage's reading, run r28). The SRAMs are read from the kit's view
-in both. Sign-off takes the 1024x64 SRAM's Liberty from the platform, whose
-copy differs from the kit's in one line, the capacitance limit of the
-``A_DOUT`` bus written with a unit. The flow's and sign-off's slack on the
+the ECO stage's reading, run r28). The flow reads both SRAMs from the
+kit's view. Sign-off takes the 1024x64 SRAM's Liberty from the platform,
+whose copy differs from the kit's in one line, the capacitance limit of the
+``A_DOUT`` bus (``0.064`` in the kit's, ``"6.4e-14"`` in the platform's). The flow's and sign-off's slack on the
 closing database are compared in record r33.
 
 9.2 Metal-only patch

@@ -50,8 +50,24 @@ set block [ord::get_db_block]
 # wire, and the router would then meet them all again (run r25's first
 # pass, about 490,000 violations, where only the changed nets had been
 # unrouted).
+# Its capacitance is read 3% heavier, because sign-off's extraction with
+# the kit's rules can read a net heavier than the stage's: run r34's
+# u_config_regs/fanout2650 (sg13g2_buf_1) passed here and reached 300.1 fF
+# against 300 in sign-off.
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(PATCH_SPEF).$corner
+    set source [open $::env(PATCH_SPEF).$corner r]
+    set judged $::env(PATCH_REPORT)/patch_judged.spef.$corner
+    set target [open $judged w]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> scale unit]} {
+            set line "*C_UNIT [expr {$scale * 1.03}] $unit"
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    read_spef -corner $corner $judged
+    file delete $judged
 }
 
 # ----------------------------------------------------------------------------
