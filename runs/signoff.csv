@@ -2,16 +2,16 @@ name,figure,value
 htp,bench_ingress_stall_cycles,0
 htp,bench_latency_cycles,14
 htp,bench_line_cycles,2061
-htp,cell_area_um2,878603
+htp,cell_area_um2,874026
 htp,core_area_um2,2.08899e+06
 htp,die_area_um2,2.21677e+06
-htp,excepted_endpoints,12730
+htp,excepted_endpoints,12704
 htp,exceptions,12
-htp,hold_slack_ns,0.110776
+htp,hold_slack_ns,0.073889
 htp,max_delays_ns,69.708
 htp,period_ns,9.708
-htp,power_mw,22.6613
-htp,setup_slack_ns,0.028892
-htp,synth_cells,50045
-htp,timed_endpoints,37969
-htp,wire_length_um,3.39655e+06
+htp,power_mw,22.7984
+htp,setup_slack_ns,0.091269
+htp,synth_cells,50046
+htp,timed_endpoints,37956
+htp,wire_length_um,3.44374e+06
