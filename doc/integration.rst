@@ -18,38 +18,35 @@ macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
 Every figure in these notes names the flow run and commit that produced it.
-Run r30, the closing run, takes run r28's database after its two ECO rounds
-through the metal-only patch step of commit 37b4287, which buffers one
-lattice address net, and then writes the GDS and the views and runs
-sign-off. Run r28 took the routed database of run r22 (commit f8677e3)
-through the ECO rounds of commit bf4c41b. The pins, the grid, the clock
-tree, the scan chains and the arcs of the timing models are run r28's in
-run r30, and where these notes give run r28's figures for them they hold
-for run r30. The main figures are listed below.
+Release 1.1 comes from run r35, which took the second-round ECO database
+of run r34 (one clean-checkout ``make signoff`` of commit 9eff9c0) through
+the metal-only patch step of commit ae4d19b and then wrote the GDS and the
+views and ran sign-off. Release 1.1 changed the floorplan (the two middle
+lattice rows 7.56 um apart), the clock tree and the flow's cell views, and
+kept the outline, the pins and the supply straps of release 1.0. Where
+these notes give run r28's figures for those, they hold for run r35, whose
+abstract equals release 1.0's. The main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
 ==========================  ==============================  =====================
-Outline                     1,823 x 1,216 um                r28, commit bf4c41b
-Logic cells, synthesized    46,775                          r28, commit bf4c41b
-Flip-flops                  6,219, all scanned              r28, commit bf4c41b
-Clock gates                 96 ``sg13g2_slgcp_1``           r28, commit bf4c41b
-Standard-cell area, final   878,603 um2, fill excluded      r30, commit 37b4287
-Macro area                  901,705 um2                     r28, commit bf4c41b
-Power, workload             22.66 mW at the typical corner  r30, commit 37b4287
-Sign-off verdict            SIGNOFF PASS (release)          r32, commit 0e4af11
+Outline                     1,823 x 1,216 um                r35, commit ae4d19b
+Logic cells, synthesized    46,773                          r35, commit ae4d19b
+Flip-flops                  6,219, all scanned              r35, commit ae4d19b
+Clock gates                 96 ``sg13g2_slgcp_1``           r35, commit ae4d19b
+Standard-cell area, final   874,026 um2, fill excluded        r35, commit ae4d19b
+Macro area                  901,705 um2                     r35, commit ae4d19b
+Power, workload             22.80 mW at the typical corner  r35, commit ae4d19b
+Sign-off verdict            SIGNOFF PASS (release)          r35, commit 34d8464
 ==========================  ==============================  =====================
 
-The block is signed off. The release run on the build of run r32, one
-clean-checkout ``make signoff`` of commit 0e4af11 whose final database
-equals run r30's byte for byte, passed every
-check: routing, antenna, DRC, LVS, IR drop, power, the clock checks, the
-electrical limits, and setup and hold at every corner in both modes (worst
-setup +0.029 ns at the slow corner, worst hold +0.111 ns at the fast
+Release 1.1 is signed off. The release run on the build of run r35 passed
+every check: routing, antenna, DRC, LVS, IR drop, power, the clock checks,
+the electrical limits, and setup and hold at every corner in both modes
+(worst setup +0.091 ns at the slow corner, worst hold +0.074 ns at the fast
 corner). The skew of ``clk`` is over the budget of the HTP specification
 (section 8.2), which sign-off does not judge, and setup and hold are met
-with that skew. The views committed under ``views/`` are run r30's, and
-run r32 wrote them again unchanged.
+with that skew. The views committed under ``views/`` are run r35's.
 
 2. Views
 ========
@@ -176,18 +173,18 @@ at 1.2 V, from the chip's supply to any cell of the block. The drop of the
 chip's grid up to the feed points and the drop of the block from the feed
 points to its cells add, so the chip's grid may use only what the block
 leaves. Sign-off measures the block's share with ideal supplies at the feed
-points of section 4.2. The shares of run r28 are listed below.
+points of section 4.2. The shares of run r35 are listed below.
 
 =====  ================  ===========  ========================  ===================
 Rail   Block drop        Share of 3%  Left for the chip's grid  Run
 =====  ================  ===========  ========================  ===================
-VDD    0.99 mV (0.083%)  2.8%         35.0 mV (2.917%)          r28, commit bf4c41b
-VSS    1.38 mV (0.115%)  3.8%         34.6 mV (2.885%)          r28, commit bf4c41b
+VDD    1.25 mV (0.104%)  3.5%         34.8 mV (2.896%)          r35, commit ae4d19b
+VSS    1.53 mV (0.128%)  4.3%         34.5 mV (2.872%)          r35, commit ae4d19b
 =====  ================  ===========  ========================  ===================
 
 The block's drop was computed from its average power over the whole
-workload run of the testbench (22.66 mW at the typical corner, 18.9 mA, in
-run r28). Pixels flow during 23% of that run, and the rest is reset,
+workload run of the testbench (22.80 mW at the typical corner, 19.0 mA, in
+run r35). Pixels flow during 23% of that run, and the rest is reset,
 enumeration and the configuration and lattice load over the ring. The drop
 during a sustained pixel stream is therefore larger and has not been
 computed, so the chip's grid should not be planned on the whole remainder.
@@ -212,7 +209,7 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delays of run r28 (commit bf4c41b) are listed below, in ns
+The insertion delays of run r35 (commit ae4d19b) are listed below, in ns
 from the clock pin to the register clock pins. The model columns are the
 shortest and longest clock tree paths of the timing models (rising edge),
 with an ideal transition at the pin, and are what the chip's tools see.
@@ -225,21 +222,24 @@ registers, which the constraints compute from the database at each run.
 ============  ======  =========  =========  =============  =============
 Clock         Corner  Model min  Model max  Registers min  Registers max
 ============  ======  =========  =========  =============  =============
-``clk``       slow    1.960      3.028      2.179          3.141
-``clk``       typ     1.238      1.876      1.396          2.006
-``clk``       fast    0.841      1.241      0.957          1.363
-``ring_clk``  slow    0.769      1.065      1.014          1.285
-``ring_clk``  typ     0.493      0.682      0.654          0.833
-``ring_clk``  fast    0.341      0.466      0.448          0.572
+``clk``       slow    2.974      3.757      2.912          3.566
+``clk``       typ     1.824      2.312      1.847          2.335
+``clk``       fast    1.173      1.489      1.231          1.608
+``ring_clk``  slow    1.015      1.149      1.036          1.147
+``ring_clk``  typ     0.634      0.706      0.660          0.732
+``ring_clk``  fast    0.422      0.464      0.446          0.497
 ============  ======  =========  =========  =============  =============
 
-The nine macro clock pins arrive between 2.680 and 2.926 ns at the slow
-corner, 1.706 and 1.876 ns at the typical corner and 1.165 and 1.283 ns at
-the fast corner (run r28, commit bf4c41b, with the driver). The spread of
-``clk`` over all its registers and macros (0.963 ns at slow, 0.610 at
-typical, 0.406 at fast) is over the specification's skew budget, so a chip
-path between a copy's registers and another block's must be timed with
-these arrivals rather than with one insertion delay.
+The nine macro clock pins arrive between 3.066 and 3.079 ns at the slow
+corner, 1.932 and 1.942 ns at the typical corner and 1.310 and 1.321 ns at
+the fast corner (run r34, commit 9eff9c0, whose clock tree run r35 keeps,
+with the driver). The spread of ``clk`` over all its registers and macros
+(0.654 ns at slow, 0.488 at typical, 0.377 at fast) is over the
+specification's skew budget, so a chip path between a copy's registers and
+another block's must be timed with these arrivals rather than with one
+insertion delay. The insertion delay is about 0.4 ns longer at slow than
+release 1.0's, because the designed tree pads every branch up to the latest
+one (HTP specification, section 8.1).
 
 6. Port timing
 ==============
@@ -276,9 +276,13 @@ assertion is asynchronous.
 6.2 Boundary timing of the models
 ---------------------------------
 
-The arcs of the timing models of run r28 (commit bf4c41b) are summarized
-below, in ns relative to the block's clock pin, with outputs at a 20 fF
-load. Setup and hold are the largest over the ports of each row, and
+The arcs of release 1.0's timing models (run r28, commit bf4c41b) are
+summarized below, in ns relative to the block's clock pin, with outputs at a
+20 fF load. They were not read again from release 1.1's models, whose
+clock tree paths are longer (section 5: 2.974 to 3.757 ns at slow against
+1.960 to 3.028), so the clock-to-output delays and the input hold values
+of release 1.1 are larger by about that difference. The committed models
+under ``views/`` are release 1.1's and govern. Setup and hold are the largest over the ports of each row, and
 clock-to-output is given as the smallest and largest.
 
 =================  ===============  ============  ============  ============
@@ -408,27 +412,29 @@ readback (HTP interface specification, section 4).
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
 chip places no cell and routes no wire inside it on those layers.
 TopMetal2 over the block is free for the chip's supply straps. The eight
-lattice macros fill the west of the core above a 266 um band of cells, and
+lattice macros fill the west of the core above a 259 um band of cells, and
 the error buffer sits in its north-east corner. Their places are given in
-the HTP memory map, section 2. Their halos lie inside the core and ask
+the HTP memory map, section 2. Every two macros stand at least 7.56 um
+apart, so the kit's spacing rules hold between the SRAM layouts, and the
+kit's decks found no marker in or between them (run r34). Their halos lie inside the core and ask
 nothing of the chip.
 
 The routed block also uses the margin between core and die edge. The least
-distances from each die edge in run r28 (commit bf4c41b) are listed below.
+distances from each die edge in run r35 (commit ae4d19b) are listed below.
 The wire column was measured by ``scripts/edge_clearance.tcl`` on the final
 database and counts the wire segments and via enclosures of every signal
 net on Metal2 to Metal5, apart from the nets that join a block pin. The GDS
 column was measured by ``scripts/edge_clearance.py`` on the GDS of the same
 run, over Metal1, NWell, Activ and GatPoly of the whole hierarchy.
 
-=====  ==========  ======  ===========================  ================
-Edge   Wire (um)   Layer   Net                          GDS (um)
-=====  ==========  ======  ===========================  ================
-South   4.475      Metal4  ``u_config_regs/_05301_``    22.460 (Metal1)
-East   19.015      Metal3  ``net1188``                  19.830 (NWell)
-West    3.215      Metal3  ``u_lattice_banks/net6820``  19.920 (NWell)
-North  16.755      Metal4  ``u_ring_node/net6871``      21.300 (Metal1)
-=====  ==========  ======  ===========================  ================
+=====  ==========  ======  ======================================  ================
+Edge   Wire (um)   Layer   Net                                     GDS (um)
+=====  ==========  ======  ======================================  ================
+South  12.080      Metal4  ``scan_in_buffered_7``                  22.460 (Metal1)
+East   13.255      Metal3  ``u_egress/_0784_``                     19.880 (NWell)
+West    3.215      Metal3  ``u_lattice_banks/bank_word[106]``      19.920 (NWell)
+North  15.915      Metal2  ``u_ring_node/_1484_``                  21.300 (Metal1)
+=====  ==========  ======  ======================================  ================
 
 The abstract carries no antenna values, so the chip's router cannot judge
 the antenna ratio of a net that joins a block pin. The chip must protect

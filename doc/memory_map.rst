@@ -45,11 +45,10 @@ buffer word holds C, M, Y and K of column 2w in bytes 0 to 3 and of column
 2. Placement
 ============
 
-The places below are those of the final database of run r30 (commit
-37b4287), which run r32 (commit 0e4af11) rebuilt byte for byte, the same
-as run r18's. They were read from it with
-``flow/memory_map.tcl``, which prints
-each macro's master, size, lower-left corner after orientation, orientation,
+The places below are those of the final database of run r35 (the patch
+step of commit ae4d19b on run r34's database of commit 9eff9c0). They were
+read from it with ``flow/memory_map.tcl``, which prints each macro's
+master, size, lower-left corner after orientation, orientation,
 pin edge and placement status:
 
 .. code-block:: sh
@@ -69,19 +68,19 @@ lattice_b0_lo  u_lattice_banks/lattice_b0_lo/macro    0.00  980.46  R0      sout
 lattice_b1_lo  u_lattice_banks/lattice_b1_lo/macro  426.64  980.46  R0      south
 lattice_b0_hi  u_lattice_banks/lattice_b0_hi/macro    0.00  719.12  MX      north
 lattice_b1_hi  u_lattice_banks/lattice_b1_hi/macro  426.64  719.12  MX      north
-lattice_b2_lo  u_lattice_banks/lattice_b2_lo/macro    0.00  527.78  R0      south
-lattice_b3_lo  u_lattice_banks/lattice_b3_lo/macro  426.64  527.78  R0      south
-lattice_b2_hi  u_lattice_banks/lattice_b2_hi/macro    0.00  266.44  MX      north
-lattice_b3_hi  u_lattice_banks/lattice_b3_hi/macro  426.64  266.44  MX      north
+lattice_b2_lo  u_lattice_banks/lattice_b2_lo/macro    0.00  520.22  R0      south
+lattice_b3_lo  u_lattice_banks/lattice_b3_lo/macro  426.64  520.22  R0      south
+lattice_b2_hi  u_lattice_banks/lattice_b2_hi/macro    0.00  258.88  MX      north
+lattice_b3_hi  u_lattice_banks/lattice_b3_hi/macro  426.64  258.88  MX      north
 error_buffer   u_error_buffer/error_buffer/macro    998.24  835.34  R0      south
 =============  ===================================  ======  ======  ======  =========
 
 The lattice block sits flush with the core's west and north edges and the
 error buffer in its north-east corner. The b0/b1 rows face each other
 across pin channel 1 (y 910.46 to 980.46) and the b2/b3 rows across pin
-channel 2 (y 457.78 to 527.78), both 70 um high. The hi row of b0/b1 and
-the lo row of b2/b3 abut along their back edges, and the two macros of a
-row are 10 um apart. The error buffer's pins face south onto the lanes.
+channel 2 (y 450.22 to 520.22), both 70 um high. The hi row of b0/b1 and
+the lo row of b2/b3 face each other with their back edges 7.56 um apart
+(y 711.56 to 719.12), and the two macros of a row are 10 um apart. The error buffer's pins face south onto the lanes.
 
 The halos are hard placement blockages written by ``flow/macro_place.tcl``,
 10 um wide at the sides and along the back edge of each macro, and none

@@ -10,8 +10,9 @@ Every run that decided something is listed below with a record of its own,
 failed ones too. Slacks are at the slow corner (setup) and the fast corner
 (hold), with 5% derates and the specification's uncertainty, after the
 flow's timing repair: with placement parasitics and ideal clocks up to run
-r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21
-and r23, and extracted by sign-off in runs r14, r18, r22, r25, r26, r28, r30 and r32. Overflow
+r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21,
+r23 and r33, and extracted by sign-off in runs r14, r18, r22, r25, r26, r28,
+r30, r32, r34 and r35. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -49,6 +50,9 @@ r29    39dfe92  ECO round 2, stop    not read  not read  not read   0         0 
 r30    37b4287  patch and sign-off   +0.029    0.000     +0.111     0         0        878,603
 r31    37b4287  ECO round 1, trial   -0.213    not read  -0.114     0         0        not read
 r32    0e4af11  clean make signoff   +0.029    0.000     +0.111     0         0        878,603
+r33    9eff9c0  global route, trees  +0.063    0.000     +0.050     0         none     not read
+r34    9eff9c0  clean make signoff   +0.091    0.000     +0.074     0         0        874,002
+r35    ae4d19b  patch and sign-off   +0.091    0.000     +0.074     0         0        874,026
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -91,5 +95,12 @@ nets, on run r22's routed database, from a scratch copy of the stage; its
 slacks are the round's own extraction (record r31). Run r32 is one
 clean-checkout ``make signoff`` of commit 0e4af11 with the recording run,
 then the release run, which passed (record r32). runs/signoff.csv holds
-the main figures of runs r30 and r32, which are equal, written by
-``signoff run --record``.
+the main figures of run r35, written by ``signoff run --record``. Run
+r33 judged the macro gap and four designed clock trees at global route on
+working copies of commit 9eff9c0's flow; its row gives the adopted tree's
+repair readings (record r33). Run r34 is one clean-checkout ``make
+signoff`` of commit 9eff9c0, whose recording run failed on the changed
+views and on one pin 0.1 fF over its capacitance limit, and run r35 took
+run r34's second-round ECO database through the patch step of commit
+ae4d19b, with its 3% capacitance margin, and the rest of ``make signoff``
+in the same folder, then the release run (record r34).

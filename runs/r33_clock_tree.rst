@@ -2,9 +2,9 @@
 .. r33_clock_tree.rst : macro gap, designed clock tree and global route
 .. ----------------------------------------------------------------------------
 
-=================================================================
+======================================================================
 r33: lattice rows apart, a designed clock tree, judged at global route
-=================================================================
+======================================================================
 
 1. Cause
 ========
@@ -63,15 +63,15 @@ run through the tree step and global route, and the skew script then read
 the global-route database (derates removed, every register and SRAM clock
 pin). The skew is in ns at slow / typical / fast.
 
-==========================================================  =====================  ===========  =============
-Tree                                                        clk skew               ring_clk     Hold buffers
-==========================================================  =====================  ===========  =============
-Run r32's stock tree (commit 94ecc59, old floorplan)        0.912 / 0.675 / 0.542  0.267 / 0.184 / 0.183  96
-a: designed levels, gates at their registers, pads at slow  0.549 / 0.479 / 0.455  0.150 / 0.099 / 0.062  139
-b: as a, gates split by branch across a lattice row         0.635 / not read / 0.338  0.135 / not read / 0.057  139
-c: as b, gates held through the tree builder, 5 pad rounds  0.451 / 0.312 / 0.258  0.190 / 0.119 / 0.074  142
-d: as c, pads on global routes, both corners, delay cells   0.559 / 0.365 / 0.274  0.229 / 0.143 / 0.090  83
-==========================================================  =====================  ===========  =============
+==========================================================  =========================  =========================  ============
+Tree                                                        clk skew                   ring_clk skew              Hold buffers
+==========================================================  =========================  =========================  ============
+Run r32's stock tree (commit 94ecc59, old floorplan)        0.912 / 0.675 / 0.542      0.267 / 0.184 / 0.183      96
+a: designed levels, gates at their registers, pads at slow  0.549 / 0.479 / 0.455      0.150 / 0.099 / 0.062      139
+b: as a, gates split by branch across a lattice row         0.635 / not read / 0.338   0.135 / not read / 0.057   139
+c: as b, gates held through the tree builder, 5 pad rounds  0.451 / 0.312 / 0.258      0.190 / 0.119 / 0.074      142
+d: as c, pads on global routes, both corners, delay cells   0.559 / 0.365 / 0.274      0.229 / 0.143 / 0.090      83
+==========================================================  =========================  =========================  ============
 
 Trial a placed each gate at the middle of its registers, but the tree
 builder moved 95 of the 96 gates towards its own branch points, six of them
