@@ -93,6 +93,15 @@ proc clock_tree::is_buffer {inst} {
                   [string match sg13g2_dlygate* $master]}]
 }
 
+# The router's antenna diodes hang on clock nets from global route on. They
+# are no clock pins: balancing took their arrival for a load's and padded
+# them (run r37: chains of 22 to 27 pads in front of the four diodes of
+# the top driver htp_clk_open_l5, whose late ends then set the second ECO
+# round's target and moved every branch 0.5 ns later).
+proc clock_tree::is_diode {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
 proc clock_tree::output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -793,6 +802,9 @@ proc clock_tree::balance_node {inst cap} {
             continue
         }
         set load [$iterm getInst]
+        if {[is_diode $load]} {
+            continue
+        }
         if {[is_buffer $load] || [is_gate $load]} {
             set range [balance_node $load $cap]
             if {$range eq ""} {

@@ -92,9 +92,23 @@ proc pin_location {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# Clock drivers over the fanout limit of 8. The router's antenna diodes
-# count as loads, and repair leaves clock nets alone (run r37: four diodes
-# on a top driver of the clk tree, 12 loads).
+# Clock drivers over the fanout limit of 8, repair leaves clock nets alone.
+# The timer counts the router's antenna diodes as loads; they are no
+# logical fanout (sign-off counts them as capacitance, which the slew and
+# capacitance limits hold), so a driver is split only when its other loads
+# pass the limit. Run r37 split the top driver htp_clk_open_l5 for 12
+# loads, of which 4 were diodes behind pads, and its latest clock pin
+# moved from 4.321 to 4.749 ns at slow.
+proc logical_fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc clock_fanout_pins {} {
     set clock_nets [dict create]
     foreach net [sta::find_all_clk_nets] {
@@ -113,7 +127,14 @@ proc clock_fanout_pins {} {
             continue
         }
         set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+        if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
+            continue
+        }
+        set limit [lindex $line 1]
+        if {![string is double -strict $limit]} {
+            fail "unparsed fanout line: $line"
+        }
+        if {[logical_fanout $net] > $limit} {
             lappend names [lindex $line 0]
         }
     }
