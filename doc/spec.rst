@@ -676,7 +676,13 @@ Pads of ``sg13g2_buf_2`` (0.103 ns at the slow corner, 0.045 ns at the fast
 corner) balance the branches. At every buffer and gate of the tree, bottom
 up, each load gets the number of pads that leaves the smaller of its two
 lags behind the latest load, each lag taken over its corner's budget of
-section 8.2. Wire delay changes little from corner to corner, while a
+section 8.2. Antenna diodes on a clock net are not loads for this: from
+global route on the router puts them on clock nets, and until commit
+cd92498 the balance took a diode's arrival for a clock pin's. Run r37
+padded the four diodes on the top driver ``htp_clk_open_l5``'s net with
+chains of 22 to 27 pads, and the late ends of those chains set the second
+ECO round's target, which moved the mean ``clk`` arrival at slow from
+3.489 to 4.001 ns in its first pass (record r37). Wire delay changes little from corner to corner, while a
 cell's delay at the fast corner is about 0.4 of its delay at the slow one,
 so a branch that pads balance at one corner stays balanced at the other only
 where its wires are short. The repeaters keep them short (record r36: a
@@ -836,11 +842,18 @@ sign-off found the router's patches missing from a database written after
 an extraction. Without it, the router met 20 violations in its first pass
 and none after the second (record r30).
 
-Antenna diodes count as loads of the net that they sit on, and repair
-leaves clock nets alone, so a designed clock driver with 8 loads goes over
-the fanout limit with its first diode (run r37: ``htp_clk_open_l5`` with 8
-loads and 4 diodes, design review, finding R62). The patch step therefore
-gives such a driver a copy beside it, of the same cell and on the same
-input net. The copy takes the half of the sinks that lies west or south
-along their longer spread, and the diodes nearer that half. The driver's
-input net, its output net and the copy's output net are routed again.
+Repair leaves clock nets alone, so the patch step looks at clock drivers
+over the fanout limit itself. The timer counts antenna diodes as loads of
+the net that they sit on, but they are no logical fanout: sign-off counts
+them as capacitance, which the slew and capacitance limits hold, and not as
+fanout. A designed clock driver has up to 8 loads, so the timer puts it
+over the limit with its first diode (run r37: ``htp_clk_open_l5`` with 8
+loads and 4 diodes, design review, finding R62). The patch step splits a
+clock driver only when its loads other than diodes pass the limit (commit
+cd92498). It then gives the driver a copy beside it, of the same cell and
+on the same input net. The copy takes the half of the sinks that lies west
+or south along their longer spread, and the diodes nearer that half. The
+driver's input net, its output net and the copy's output net are routed
+again. Run r37, before the rule counted diodes out, split
+``htp_clk_open_l5`` for 12 loads, 4 of them diodes behind pads, and its
+latest clock pin moved from 4.321 to 4.749 ns at slow (record r37).

@@ -59,11 +59,11 @@ namespace eval clock_tree {
     # Pads are named by the step that places them: the tree step's, the
     # global route stage's and the ECO rounds'.
     variable pad_prefix htp_clkpad
-    # The tree step and global route may pad a load past the latest load at
-    # one corner to close its lag at the other, since later steps pad
-    # again. The ECO rounds may not: run r37's second round, allowed to,
-    # widened the slow corner's spread from 0.296 to 0.398 ns and moved the
-    # mean arrival 0.7 ns later in its first pass.
+    # A load may be padded past the latest load at one corner to close its
+    # lag at the other, except in the last ECO round, which only pulls
+    # early loads up (run r37's first ECO round, allowed to, left clk at
+    # 0.262 ns at slow, derated; a trial of that round on the same
+    # database, not allowed to, left 0.329 ns).
     variable pad_overshoot 1
     variable log_prefix "clock_tree:"
 }
@@ -1001,11 +1001,11 @@ proc clock_tree::balance_routed {} {
 # own nets are timed on placement estimates until the stage routes them.
 # Two passes, the second on the first one's pads. Returns the number of
 # pads.
-proc clock_tree::balance_extracted {prefix} {
+proc clock_tree::balance_extracted {prefix overshoot} {
     variable block
     variable pad_serial
     variable pad_prefix $prefix
-    variable pad_overshoot 0
+    variable pad_overshoot $overshoot
     set first $pad_serial
     report "routed"
     for {set pass 1} {$pass <= 2} {incr pass} {

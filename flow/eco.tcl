@@ -296,7 +296,9 @@ foreach corner {slow fast} {
 # corners before any repair (flow/clock_tree.tcl), since a branch's
 # detailed routes can differ from the global routes it was padded on.
 source flow/clock_tree.tcl
-set clock_pads [clock_tree::balance_extracted htp_clkpad_$tag]
+
+# Only the first round pads a load past the latest one
+set clock_pads [clock_tree::balance_extracted htp_clkpad_$tag [expr {$tag eq "eco_1"}]]
 puts "ECO: $clock_pads clock tree pads"
 
 repair_design -slew_margin $design_margin -cap_margin $design_margin
