@@ -698,12 +698,14 @@ than the last:
   in two passes
 
 A later round or pass pads towards its step's first target at most, so that
-a branch that overshot pulls no other up. In the tree step and global route
-a load may be padded past the latest load at one corner to close its lag
-at the other, since later steps pad again. In the ECO rounds no load is
-padded past the latest load at either corner, because run r37's second
-round, allowed to, widened the slow corner's spread from 0.296 to 0.398 ns
-(derated) and moved the mean arrival 0.7 ns later in its first pass.
+a branch that overshot pulls no other up. A load may be padded past the
+latest load at one corner to close its lag at the other, except in the
+second ECO round, which only pulls early loads up. Run r37's first ECO
+round, allowed to, left ``clk`` at 0.262 ns at slow (the flow's derated
+reading), and a trial of that round on the same routed database that was
+not allowed to left 0.329 ns (record r38). Both of run r37's second-round
+attempts, with and without overshoot, moved the mean arrival 0.5 to 0.7 ns
+later towards the padded diodes' target.
 
 Padding on placement parasitics does not survive global route: a net that
 runs round a macro is far longer routed than estimated, and the ECO stage
