@@ -11,7 +11,7 @@ proc fail {text} {
     exit 1
 }
 
-foreach name {PATCH_IN PATCH_SPEF PATCH_SDC PATCH_OUT PATCH_FILLED PATCH_REPORT PDK_ROOT FLOW_HOME} {
+foreach name {PATCH_IN PATCH_SPEF PATCH_SDC PATCH_OUT PATCH_FILLED PATCH_REPORT HOLD_SLACK_MARGIN PDK_ROOT FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -54,6 +54,9 @@ set block [ord::get_db_block]
 # the kit's rules can read a net heavier than the stage's: run r34's
 # u_config_regs/fanout2650 (sg13g2_buf_1) passed here and reached 300.1 fF
 # against 300 in sign-off.
+# Nets that the patch makes or changes are timed on placement estimates,
+# the rest on the extraction.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     set source [open $::env(PATCH_SPEF).$corner r]
     set judged $::env(PATCH_REPORT)/patch_judged.spef.$corner
@@ -282,6 +285,17 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] == 
         lappend split_nets $out_net $in_net
         puts [format "PATCH: %s copied for %d of its %d loads" $name [llength $moved] [expr {[llength $sinks] + [llength $diodes]}]]
         incr count
+    }
+
+    # A buffer on a slow driver shortens the paths behind it, so hold is
+    # repaired after the edit (run r38: the sg13g2_buf_8 on
+    # u_config_regs/lattice_write_data[30] took the lattice SRAMs' A_DIN[30]
+    # from a pass to -0.303 ns of hold at slow in sign-off).
+    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    puts [format "PATCH: hold %.3f ns after the edit" $hold]
+    if {$hold < $::env(HOLD_SLACK_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        puts [format "PATCH: hold %.3f ns after its repair" [expr {[sta::worst_slack_cmd min] * 1e9}]]
     }
 
     # Only the new cells may move.
