@@ -844,6 +844,15 @@ sign-off found the router's patches missing from a database written after
 an extraction. Without it, the router met 20 violations in its first pass
 and none after the second (record r30).
 
+A buffer on a slow driver shortens the paths behind it, so the step
+repairs hold after its edit with the flow's hold margin of 0.05 ns. The
+nets that it makes or changes are timed on placement estimates and the rest
+on the extraction. In run r38, before that repair, the buffer on
+``u_config_regs/lattice_write_data[30]`` left the lattice SRAMs' ``A_DIN[30]``
+at -0.303 ns of hold at slow in sign-off, where the SRAMs ask for 0.86 ns.
+On that database the step now inserts 17 hold buffers and reads +0.053 ns
+after routing (record r38).
+
 Repair leaves clock nets alone, so the patch step looks at clock drivers
 over the fanout limit itself. The timer counts antenna diodes as loads of
 the net that they sit on, but they are no logical fanout: sign-off counts
