@@ -1341,3 +1341,13 @@ the global route hook's helper name (R67), the estimates on padded nets in
 the ECO rounds (R68), the cell names (R69) and the unused settings and
 variables (R70) were not taken up. The results of run r37 are in its
 record.
+
+Run r37's second-round widening and its top-driver split were then traced
+to the antenna diodes on clock nets: the balance padded them as clock pins
+and the timer counted them as fanout (record r38, section 1). Commit
+cd92498 leaves them out of both, and in run r38 the second round kept the
+mean arrival (3.595 to 3.597 ns at slow) and the patch step split no
+driver, so R62 is closed. R66 and R68 stay open: routed, the first round
+left ``clk`` at 0.333 ns at slow with overshoot and 0.313 ns without it
+(trial t38), in the opposite order from the flow's readings on estimates,
+and the final ``clk`` skew of run r38 is 0.358 / 0.236 / 0.167 ns.

@@ -805,9 +805,28 @@ Step                   Setup     Hold      Reason
 Placement to global    0.05 ns   0.05 ns   extraction and the other corners keep some
 route                                      slack
 ECO stage              0.3 ns    0.1 ns    the block is routed again after the repair, and
-                                           unchanged nets then change load (run r27: setup
-                                           +0.058 to -0.264 ns, hold +0.051 to -0.062 ns)
+                                           unchanged nets then change load
 =====================  ========  ========  ==================================================
+
+The ECO stage's margins come from the spread between its repaired reading
+and its reading once the block is routed again, measured on the first
+round, which starts furthest from closure. The figures are listed below
+(ns, the flow's merged constraints, worst endpoint).
+
+=====  ===================  ===================  ===================  ===================
+Run    Setup repaired       Setup routed         Hold repaired        Hold routed
+=====  ===================  ===================  ===================  ===================
+r34    +0.330               -0.043               +0.100               +0.042
+r38    +0.308               -0.063               +0.100               +0.046
+=====  ===================  ===================  ===================  ===================
+
+Setup loses 0.37 ns in each, more than the margin of 0.3 ns, so the first
+round cannot close setup alone and the second round repairs the rest from
+a smaller start. Hold loses 0.054 to 0.058 ns, which the margin of 0.1 ns
+covers. A larger setup margin was not tried. The flow reads setup within
+0.024 ns of sign-off at the worst endpoint at slow, and hold at fast 0.027
+ns kinder than sign-off (record r34, section 5), which the hold margin also
+covers.
 
 The ECO stage also repairs slew and capacitance with 10% in hand, since
 the nets that it changes are timed on placement estimates until they are
