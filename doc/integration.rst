@@ -18,35 +18,34 @@ macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
 Every figure in these notes names the flow run and commit that produced it.
-Release 1.1 comes from run r35, which took the second-round ECO database
-of run r34 (one clean-checkout ``make signoff`` of commit 9eff9c0) through
-the metal-only patch step of commit ae4d19b and then wrote the GDS and the
-views and ran sign-off. Release 1.1 changed the floorplan (the two middle
-lattice rows 7.56 um apart), the clock tree and the flow's cell views, and
-kept the outline, the pins and the supply straps of release 1.0. Where
-these notes give run r28's figures for those, they hold for run r35, whose
-abstract equals release 1.0's. The main figures are listed below.
+Release 1.2 comes from run r39, one clean-checkout ``make signoff`` of
+commit 86d4516 that built the block from the RTL to GDS, wrote the views
+and ran sign-off. Release 1.2 changed only the clock tree and the ECO
+stage, and kept the outline, the pins, the floorplan and the supply straps
+of release 1.1. Where these notes give run r28's figures for those, they
+hold for run r39, whose abstract equals release 1.0's. The main figures
+are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
 ==========================  ==============================  =====================
-Outline                     1,823 x 1,216 um                r35, commit ae4d19b
-Logic cells, synthesized    46,773                          r35, commit ae4d19b
-Flip-flops                  6,219, all scanned              r35, commit ae4d19b
-Clock gates                 96 ``sg13g2_slgcp_1``           r35, commit ae4d19b
-Standard-cell area, final   874,026 um2, fill excluded        r35, commit ae4d19b
-Macro area                  901,705 um2                     r35, commit ae4d19b
-Power, workload             22.80 mW at the typical corner  r35, commit ae4d19b
-Sign-off verdict            SIGNOFF PASS (release)          r35, commit 34d8464
+Outline                     1,823 x 1,216 um                r39, commit 86d4516
+Logic cells, synthesized    46,773                          r39, commit 86d4516
+Flip-flops                  6,219, all scanned              r39, commit 86d4516
+Clock gates                 96 ``sg13g2_slgcp_1``           r39, commit 86d4516
+Standard-cell area, final   879,721 um2, fill excluded      r39, commit 86d4516
+Macro area                  901,705 um2                     r39, commit 86d4516
+Power, workload             23.63 mW at the typical corner  r39, commit 86d4516
+Sign-off verdict            SIGNOFF PASS (release)          r39, commit 86d4516
 ==========================  ==============================  =====================
 
-Release 1.1 is signed off. The release run on the build of run r35 passed
+Release 1.2 is signed off. The release run on the build of run r39 passed
 every check: routing, antenna, DRC, LVS, IR drop, power, the clock checks,
 the electrical limits, and setup and hold at every corner in both modes
-(worst setup +0.091 ns at the slow corner, worst hold +0.074 ns at the fast
+(worst setup +0.042 ns at the slow corner, worst hold +0.053 ns at the fast
 corner). The skew of ``clk`` is over the budget of the HTP specification
 (section 8.2), which sign-off does not judge, and setup and hold are met
-with that skew. The views committed under ``views/`` are run r35's.
+with that skew. The views committed under ``views/`` are run r39's.
 
 2. Views
 ========
@@ -173,18 +172,18 @@ at 1.2 V, from the chip's supply to any cell of the block. The drop of the
 chip's grid up to the feed points and the drop of the block from the feed
 points to its cells add, so the chip's grid may use only what the block
 leaves. Sign-off measures the block's share with ideal supplies at the feed
-points of section 4.2. The shares of run r35 are listed below.
+points of section 4.2. The shares of run r39 are listed below.
 
 =====  ================  ===========  ========================  ===================
 Rail   Block drop        Share of 3%  Left for the chip's grid  Run
 =====  ================  ===========  ========================  ===================
-VDD    1.25 mV (0.104%)  3.5%         34.8 mV (2.896%)          r35, commit ae4d19b
-VSS    1.53 mV (0.128%)  4.3%         34.5 mV (2.872%)          r35, commit ae4d19b
+VDD    0.69 mV (0.057%)  1.9%         35.3 mV (2.943%)          r39, commit 86d4516
+VSS    0.95 mV (0.079%)  2.6%         35.0 mV (2.921%)          r39, commit 86d4516
 =====  ================  ===========  ========================  ===================
 
 The block's drop was computed from its average power over the whole
-workload run of the testbench (22.80 mW at the typical corner, 19.0 mA, in
-run r35). Pixels flow during 23% of that run, and the rest is reset,
+workload run of the testbench (23.63 mW at the typical corner, 19.7 mA, in
+run r39). Pixels flow during 23% of that run, and the rest is reset,
 enumeration and the configuration and lattice load over the ring. The drop
 during a sustained pixel stream is therefore larger and has not been
 computed, so the chip's grid should not be planned on the whole remainder.
@@ -209,37 +208,38 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delays of run r35 (commit ae4d19b) are listed below, in ns
+The insertion delays of run r39 (commit 86d4516) are listed below, in ns
 from the clock pin to the register clock pins. The model columns are the
-shortest and longest clock tree paths of the timing models (rising edge),
-with an ideal transition at the pin, and are what the chip's tools see.
-The register columns are the earliest and latest of the latest arrivals at
-the registers, from ``make clock-skew``, which drives the pin with
-``sg13g2_buf_4`` as sign-off does, so the two sets differ by the driving
-cell. The port budgets of section 6 count from the mean arrival at the
-registers, which the constraints compute from the database at each run.
+shortest and longest clock tree paths of the timing models (rising edge,
+``scripts/model_arcs.py``), with an ideal transition at the pin, and are
+what the chip's tools see. The register columns are the earliest and latest
+of the latest arrivals at the registers, from ``make clock-skew``, which
+drives the pin with ``sg13g2_buf_4`` as sign-off does, so the two sets
+differ by the driving cell. The port budgets of section 6 count from the
+mean arrival at the registers, which the constraints compute from the
+database at each run.
 
 ============  ======  =========  =========  =============  =============
 Clock         Corner  Model min  Model max  Registers min  Registers max
 ============  ======  =========  =========  =============  =============
-``clk``       slow    2.974      3.757      2.912          3.566
-``clk``       typ     1.824      2.312      1.847          2.335
-``clk``       fast    1.173      1.489      1.231          1.608
-``ring_clk``  slow    1.015      1.149      1.036          1.147
-``ring_clk``  typ     0.634      0.706      0.660          0.732
-``ring_clk``  fast    0.422      0.464      0.446          0.497
+``clk``       slow    3.261      3.642      3.323          3.678
+``clk``       typ     2.017      2.251      2.101          2.335
+``clk``       fast    1.335      1.488      1.414          1.580
+``ring_clk``  slow    1.742      1.946      1.778          1.971
+``ring_clk``  typ     1.078      1.196      1.124          1.243
+``ring_clk``  fast    0.716      0.787      0.758          0.834
 ============  ======  =========  =========  =============  =============
 
-The nine macro clock pins arrive between 3.066 and 3.079 ns at the slow
-corner, 1.932 and 1.942 ns at the typical corner and 1.310 and 1.321 ns at
-the fast corner (run r34, commit 9eff9c0, whose clock tree run r35 keeps,
-with the driver). The spread of ``clk`` over all its registers and macros
-(0.654 ns at slow, 0.488 at typical, 0.377 at fast) is over the
+The nine macro clock pins arrive between 3.369 and 3.578 ns at the slow
+corner, 2.128 and 2.274 ns at the typical corner and 1.430 and 1.541 ns at
+the fast corner (run r39). The spread of ``clk`` over all its registers and
+macros (0.355 ns at slow, 0.234 at typical, 0.166 at fast) is over the
 specification's skew budget, so a chip path between a copy's registers and
 another block's must be timed with these arrivals rather than with one
-insertion delay. The insertion delay is about 0.4 ns longer at slow than
-release 1.0's, because the designed tree pads every branch up to the latest
-one (HTP specification, section 8.1).
+insertion delay. The mean insertion delay of ``clk`` is 3.608 / 2.215 /
+1.448 ns at slow / typical / fast, about 0.4 ns longer at slow than release
+1.1's, because the designed tree pads every branch up to the latest one
+(HTP specification, section 8.1).
 
 6. Port timing
 ==============
@@ -276,38 +276,33 @@ assertion is asynchronous.
 6.2 Boundary timing of the models
 ---------------------------------
 
-The arcs of release 1.0's timing models (run r28, commit bf4c41b) are
-summarized below, in ns relative to the block's clock pin, with outputs at a
-20 fF load. They were not read again from release 1.1's models, whose
-clock tree paths are longer (section 5: 2.974 to 3.757 ns at slow against
-1.960 to 3.028), so the clock-to-output delays and the input hold values
-of release 1.1 are larger by about that difference. The committed models
-under ``views/`` are release 1.1's and govern. Setup and hold are the largest over the ports of each row, and
+The arcs of release 1.2's timing models (run r39, commit 86d4516) are
+summarized below, in ns relative to the block's clock pin, with outputs at
+a 20 fF load, as ``scripts/model_arcs.py`` reads them from ``views/``.
+Setup and hold are the largest over the ports of each row, and
 clock-to-output is given as the smallest and largest.
 
 =================  ===============  ============  ============  ============
 Ports              Arc              Slow          Typical       Fast
 =================  ===============  ============  ============  ============
-``rgb_*`` inputs   setup            -0.300        -0.211        -0.177
-``rgb_*`` inputs   hold             1.156         0.739         0.510
-``rgb_ready``      clock to output  3.31 to 3.34  2.08 to 2.10  1.41 to 1.42
-``dot_*`` outputs  clock to output  3.06 to 3.36  1.91 to 2.08  1.29 to 1.38
-``dot_ready``      setup            2.001         1.111         0.620
-``dot_ready``      hold             1.364         0.859         0.594
-``ring_in_*``      setup            0.102         0.047         0.011
-``ring_in_*``      hold             0.088         0.068         0.051
-``ring_out_*``     clock to output  1.56 to 1.68  0.99 to 1.06  0.67 to 0.71
+``rgb_*`` inputs   setup            -2.402        -1.471        -0.978
+``rgb_*`` inputs   hold             2.586         1.582         1.036
+``rgb_ready``      clock to output  4.12 to 4.14  2.53 to 2.55  1.67 to 1.68
+``dot_*`` outputs  clock to output  4.02 to 4.72  2.48 to 2.88  1.63 to 1.87
+``dot_ready``      setup            1.059         0.540         0.254
+``dot_ready``      hold             2.296         1.413         0.934
+``ring_in_*``      setup            -0.692        -0.430        -0.296
+``ring_in_*``      hold             0.878         0.539         0.351
+``ring_out_*``     clock to output  2.37 to 2.64  1.47 to 1.62  0.97 to 1.06
 =================  ===============  ============  ============  ============
 
 The clock-to-output delays include the block's insertion delay, and the
-hold values of the ``clk`` inputs are large for the same reason. With the mean arrival of
-section 5 as the outside's edge, these nominal arcs fall inside the budgets
-of section 6.1 at every corner, before the chip's uncertainty and derates.
-For example, ``dot_ready`` may arrive 7.71 ns after the clock edge at the
-pin at the slow corner, where its budget lets it arrive at 6.59 ns
-(2.692 + 3.9). The smallest room is on the hold side of the ``dot_*``
-outputs at the fast corner, 1.29 ns against a mean arrival of 1.17 ns, and
-``ring_out_*`` follows with 0.67 ns against 0.53 ns.
+hold values of the inputs are large for the same reason. The arcs were
+not checked here against the budgets of section 6.1 with the chip's
+clock alignment; sign-off's port budgets hold them inside the block
+(run r39). The models also carry arcs that the table leaves out: setup
+and hold of ``scan_in[*]``, clock-to-output of ``scan_out[*]`` and setup
+of ``rst_n`` and ``ring_rst_n``.
 
 6.3 Constraints at the chip
 ---------------------------
@@ -416,11 +411,11 @@ lattice macros fill the west of the core above a 259 um band of cells, and
 the error buffer sits in its north-east corner. Their places are given in
 the HTP memory map, section 2. Every two macros stand at least 7.56 um
 apart, so the kit's spacing rules hold between the SRAM layouts, and the
-kit's decks found no marker in or between them (run r34). Their halos lie inside the core and ask
+kit's decks found no marker in or between them (runs r34 and r39). Their halos lie inside the core and ask
 nothing of the chip.
 
 The routed block also uses the margin between core and die edge. The least
-distances from each die edge in run r35 (commit ae4d19b) are listed below.
+distances from each die edge in run r39 (commit 86d4516) are listed below.
 The wire column was measured by ``scripts/edge_clearance.tcl`` on the final
 database and counts the wire segments and via enclosures of every signal
 net on Metal2 to Metal5, apart from the nets that join a block pin. The GDS
@@ -430,10 +425,10 @@ run, over Metal1, NWell, Activ and GatPoly of the whole hierarchy.
 =====  ==========  ======  ======================================  ================
 Edge   Wire (um)   Layer   Net                                     GDS (um)
 =====  ==========  ======  ======================================  ================
-South  12.080      Metal4  ``scan_in_buffered_7``                  22.460 (Metal1)
-East   13.255      Metal3  ``u_egress/_0784_``                     19.880 (NWell)
+South   9.935      Metal2  ``u_config_regs/net9557``               22.460 (Metal1)
+East    7.015      Metal3  ``u_egress/read_pointer[0]``            19.830 (NWell)
 West    3.215      Metal3  ``u_lattice_banks/bank_word[106]``      19.920 (NWell)
-North  15.915      Metal2  ``u_ring_node/_1484_``                  21.300 (Metal1)
+North  16.335      Metal2  ``net9264``                             21.300 (Metal1)
 =====  ==========  ======  ======================================  ================
 
 The abstract carries no antenna values, so the chip's router cannot judge

@@ -12,7 +12,7 @@ failed ones too. Slacks are at the slow corner (setup) and the fast corner
 flow's timing repair: with placement parasitics and ideal clocks up to run
 r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21,
 r23 and r33, and extracted by sign-off in runs r14, r18, r22, r25, r26, r28,
-r30, r32, r34 and r35. Overflow
+r30, r32, r34, r35, r38 and r39. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -55,6 +55,8 @@ r34    9eff9c0  clean make signoff   +0.091    0.000     +0.074     0         0 
 r35    ae4d19b  patch and sign-off   +0.091    0.000     +0.074     0         0        874,026
 r36    931b4f9  global route, trees  not read  not read  not read   0         none     not read
 r37    44960d3  patch and sign-off   -0.958    not read  -0.575     0         0        not read
+r38    d3fcc05  clean make signoff   +0.032    0.000     -0.303     0         0        879,443
+r39    86d4516  clean make signoff   +0.042    0.000     +0.053     0         0        879,721
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -114,3 +116,7 @@ Run r37 is the clean-checkout ``make signoff`` of commit 931b4f9, whose
 second ECO round and patch step were run again with commits 83ac0a4 and
 44960d3. Its row gives the patch step's own extraction under the flow's
 constraints, which leave ``scan_en`` free (record r37).
+Runs r38 and r39 are clean-checkout ``make signoff`` runs of commits d3fcc05
+and 86d4516. Run r38's hold is sign-off's miss on the buffered
+``lattice_write_data[30]`` net, which commit 86d4516's patch step repairs
+(record r38). Run r39 is release 1.2's closing run (record r39).
