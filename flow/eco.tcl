@@ -423,7 +423,14 @@ dict for {name pins} $slow_nets {
     }
 }
 puts "ECO: $clock_buffers clock buffers inserted, $clock_resized clock buffers resized"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# No buffer removal here: removing a buffer joins its two nets, and the
+# incremental global router then merges their stored guides. On run r42's
+# routed block the merge stopped the round at the repair's first move
+# (UnbufferMove, [ERROR GRT-0703] No segment was found in the routing that
+# connects to the pin position), on the run's own copy and again on a copy
+# of its routed database (record r40). Sizing, swaps, cloning and new
+# buffers split nets and need no merge.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # The repaired timing as repair saw it, and the clock pins of the step.
