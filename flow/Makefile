@@ -130,13 +130,26 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco.odb flow/eco_patch.tcl
 
 # The patch reads the second round's extraction of 5_2_eco.odb, or the one
 # before it when that round had nothing to repair and copied its input.
+# Each patch round routes only the nets it changes, on placement estimates
+# that can fall short of the routed wire (run r43's trial: +0.110 ns of
+# setup as repaired, -0.287 ns once routed), so a round that patched is
+# followed by another on its own extraction, up to three. The last round
+# fills 5_3_fillcell.odb.
 eco-patch:
 	spef=$(REPORTS)/eco_2_after.spef; [ -f $$spef.slow ] || spef=$(REPORTS)/eco_2_before.spef; \
-	PATCH_IN=$(RESULTS)/5_2_eco.odb PATCH_SPEF=$$spef PATCH_SDC=$(RESULTS)/5_1_grt.sdc \
-	    PATCH_OUT=$(RESULTS)/5_2_eco_patch.odb PATCH_FILLED=$(RESULTS)/5_3_fillcell.odb \
-	    PATCH_REPORT=$(REPORTS) $(OPENROAD) flow/eco_patch.tcl > $(LOGS)/5_2_eco_patch.log 2>&1 || \
-	    { tail -20 $(LOGS)/5_2_eco_patch.log; exit 1; }
-	grep '^PATCH' $(LOGS)/5_2_eco_patch.log
+	in=$(RESULTS)/5_2_eco.odb; drc=$(REPORTS)/5_2_eco_2_drc.rpt; \
+	rm -f $(REPORTS)/eco_patch_*_after.spef*; \
+	for round in 1 2 3; do \
+	    log=$(LOGS)/5_2_eco_patch_$$round.log; \
+	    PATCH_IN=$$in PATCH_SPEF=$$spef PATCH_DRC=$$drc PATCH_TAG=patch_$$round PATCH_SDC=$(RESULTS)/5_1_grt.sdc \
+	        PATCH_OUT=$(RESULTS)/5_2_eco_patch_$$round.odb PATCH_FILLED=$(RESULTS)/5_3_fillcell.odb \
+	        PATCH_REPORT=$(REPORTS) $(OPENROAD) flow/eco_patch.tcl > $$log 2>&1 || \
+	        { tail -20 $$log; exit 1; }; \
+	    grep '^PATCH' $$log | sed "s/^PATCH/PATCH $$round/"; \
+	    [ -f $(REPORTS)/eco_patch_$${round}_after.spef.slow ] || break; \
+	    in=$(RESULTS)/5_2_eco_patch_$$round.odb; spef=$(REPORTS)/eco_patch_$${round}_after.spef; \
+	    drc=$(REPORTS)/5_2_eco_patch_$${round}_drc.rpt; \
+	done
 
 # ORFS makes the merged GDS depend on its phony KLayout check, so it would
 # merge the GDS again on every call. The check is taken as made.
@@ -238,7 +251,7 @@ cts_results           = $(addprefix $(RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 
 route_after           = cts
 route_sections        = 'Routing and finishing'
-route_except          = $(eco_settings)
+route_except          = $(eco_settings) $(patch_settings)
 route_inputs          = flow/global_route_pre.tcl flow/clock_tree.tcl
 route_results         = $(addprefix $(RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_2_route.odb)
 
@@ -248,6 +261,7 @@ eco_inputs            = flow/eco.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/g
 eco_results           = $(RESULTS)/5_2_eco.odb
 
 patch_after           = eco
+patch_settings        = PATCH_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 patch_inputs          = flow/eco_patch.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/global_route_pre.tcl
 patch_results         = $(addprefix $(RESULTS)/,5_3_fillcell.odb 5_route.odb 5_route.sdc)
 

@@ -154,5 +154,11 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export ECO_SETUP_SLACK_MARGIN = 0.3
 export ECO_HOLD_SLACK_MARGIN  = 0.1
 
+# The patch step repairs setup where the second ECO round's route missed
+# it, on the routed extraction, and routes only the nets it changes. Those
+# are timed on placement estimates, so the repair aims 0.1 ns past zero
+# (flow/eco_patch.tcl).
+export PATCH_SETUP_SLACK_MARGIN = 0.1
+
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,17 +1,22 @@
 # ----------------------------------------------------------------------------
-# eco_patch.tcl : metal-only electrical patch, then fill
+# eco_patch.tcl : electrical, setup and hold patch on the routed block, then fill
 # ----------------------------------------------------------------------------
 #
 # Usage: openroad -no_init -exit flow/eco_patch.tcl, from the repository root,
-# with PATCH_IN, PATCH_SPEF, PATCH_SDC, PATCH_OUT, PATCH_FILLED and
-# PATCH_REPORT set (flow/Makefile).
+# with PATCH_IN, PATCH_SPEF, PATCH_SDC, PATCH_DRC, PATCH_TAG, PATCH_OUT,
+# PATCH_FILLED and PATCH_REPORT set (flow/Makefile). One call is one round;
+# flow/Makefile calls up to three, each on the one before's database,
+# extraction and router report, and stops after a round with nothing to
+# patch. A round that patches extracts its result as
+# PATCH_REPORT/eco_PATCH_TAG_after.spef.CORNER.
 
 proc fail {text} {
     puts "FAIL eco_patch: $text"
     exit 1
 }
 
-foreach name {PATCH_IN PATCH_SPEF PATCH_SDC PATCH_OUT PATCH_FILLED PATCH_REPORT HOLD_SLACK_MARGIN PDK_ROOT FLOW_HOME} {
+foreach name {PATCH_IN PATCH_SPEF PATCH_SDC PATCH_DRC PATCH_TAG PATCH_OUT PATCH_FILLED PATCH_REPORT HOLD_SLACK_MARGIN
+              PATCH_SETUP_SLACK_MARGIN PDK_ROOT FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -59,7 +64,7 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 foreach corner {slow fast} {
     set source [open $::env(PATCH_SPEF).$corner r]
-    set judged $::env(PATCH_REPORT)/patch_judged.spef.$corner
+    set judged $::env(PATCH_REPORT)/$::env(PATCH_TAG)_judged.spef.$corner
     set target [open $judged w]
     while {[gets $source line] >= 0} {
         if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> scale unit]} {
@@ -170,11 +175,14 @@ proc violation_nets {report block} {
 
 set violators [electrical_pins]
 set fanout_violators [clock_fanout_pins]
-set drc_nets [violation_nets $::env(PATCH_REPORT)/5_2_eco_2_drc.rpt $block]
+set drc_nets [violation_nets $::env(PATCH_DRC) $block]
 puts "PATCH: [llength $violators] pins over their slew or capacitance limit"
 puts "PATCH: [llength $fanout_violators] clock drivers over their fanout limit"
 puts "PATCH: [llength $drc_nets] nets left in violation by the last round's router"
-if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] == 0} {
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+set setup_miss [expr {$setup_before < 0}]
+puts [format "PATCH: setup %.3f ns before the edit" $setup_before]
+if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $setup_miss == 0} {
     file copy -force $::env(PATCH_IN) $::env(PATCH_OUT)
 } else {
     set before [dict create]
@@ -288,6 +296,25 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] == 
         incr count
     }
 
+    # Setup that the last ECO round missed once routed. That round repairs
+    # on placement estimates for the nets it changes and then routes every
+    # net again, clock nets and their new pads included, so its routed
+    # slack can fall short of its own reading (run r43: +0.304 ns as the
+    # second round repaired, -0.490 ns at slow here and in sign-off, on 21
+    # endpoints behind u_curve_yellow/fanout1917, a sg13g2_buf_2 whose 8
+    # loads span 520 um). Repair reads the extraction for the nets that
+    # stay and placement estimates for those it makes or changes, without
+    # buffer removal (flow/eco.tcl), and the changed nets alone are routed
+    # again below. The reading after the patch's route is printed at the
+    # end of this script.
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    puts [format "PATCH: setup %.3f ns after the edit" $setup]
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $::env(PATCH_SETUP_SLACK_MARGIN) -repair_tns 100 \
+            -skip_buffer_removal
+        puts [format "PATCH: setup %.3f ns after its repair" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    }
+
     # A buffer on a slow driver shortens the paths behind it, so hold is
     # repaired after the edit (run r38: the sg13g2_buf_8 on
     # u_config_regs/lattice_write_data[30] took the lattice SRAMs' A_DIN[30]
@@ -299,10 +326,13 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] == 
         puts [format "PATCH: hold %.3f ns after its repair" [expr {[sta::worst_slack_cmd min] * 1e9}]]
     }
 
-    # Only the new cells may move.
+    # Only new and resized cells may move (a resized cell overlapped its
+    # neighbours when held in place: trial on run r43's database).
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -340,7 +370,7 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] == 
 
     global_route -end_incremental
 
-    set route_args [list -output_drc $::env(PATCH_REPORT)/5_2_eco_patch_drc.rpt -verbose 1 \
+    set route_args [list -output_drc $::env(PATCH_REPORT)/5_2_eco_$::env(PATCH_TAG)_drc.rpt -verbose 1 \
                         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
     detailed_route {*}$route_args
     set antenna_nets [check_antennas]
@@ -359,22 +389,22 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] == 
 
 # The patched database is filled in a session of its own, which reads it
 # as written.
-set script [open $::env(PATCH_REPORT)/eco_patch_fill.tcl w]
+set script [open $::env(PATCH_REPORT)/eco_$::env(PATCH_TAG)_fill.tcl w]
 puts $script "read_db $::env(PATCH_OUT)"
 puts $script "filler_placement {$::env(FILL_CELLS)}"
 puts $script "check_placement"
 puts $script "global_connect"
 puts $script "write_db $::env(PATCH_FILLED)"
 close $script
-exec openroad -no_init -exit $::env(PATCH_REPORT)/eco_patch_fill.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -exit $::env(PATCH_REPORT)/eco_$::env(PATCH_TAG)_fill.tcl >@ stdout 2>@ stderr
 
 # ----------------------------------------------------------------------------
 # Patched timing
 # ----------------------------------------------------------------------------
 
-if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] > 0} {
+if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $setup_miss > 0} {
     define_process_corner -ext_model_index 0 X
-    set spef $::env(PATCH_REPORT)/eco_patch_after.spef
+    set spef $::env(PATCH_REPORT)/eco_$::env(PATCH_TAG)_after.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
     foreach {corner scale} {slow 1.12 fast 0.88} {

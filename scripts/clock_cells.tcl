@@ -8,7 +8,8 @@
 # delay cells and clock gates down to the clock pins, and counts the tree's
 # cells: buffers, inverters and delay cells, pads included, clock gates
 # counted apart (HTP specification section 8.1). Pads are the cells whose
-# names begin with htp_clkpad (flow/clock_tree.tcl). Antenna diodes on
+# names, below their module's path, begin with htp_clkpad
+# (flow/clock_tree.tcl). Antenna diodes on
 # clock nets are counted apart. Prints one line a clock and one for both,
 # cells, area in um2, pads and gates. Fails on a missing database, a missing
 # clock port or a clock that reaches no clock pin.
@@ -79,7 +80,7 @@ foreach clock {clk ring_clk} {
                     dict incr counts cells
                     dict set counts area [expr {[dict get $counts area] +
                         double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-                    if {[string match htp_clkpad* [$inst getName]]} {
+                    if {[string match htp_clkpad* [lindex [split [$inst getName] /] end]]} {
                         dict incr counts pads
                     }
                     dict incr masters [[$inst getMaster] getName]

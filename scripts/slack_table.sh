@@ -9,7 +9,7 @@
 # ODB three ways with scripts/slack_compare.tcl: the flow's way (the flow's
 # merged constraints, flow/htp_flow.sdc, on its own extraction scaled as the
 # ECO stage scales it) and sign-off's two modes (constraints/htp_func.sdc and
-# constraints/htp_shift.sdc on sign-off's SPEF_DIR/CORNER.spef). Each
+# constraints/htp_shift.sdc on sign-off's SPEF_DIR/CORNER_*.spef). Each
 # reading's worst and mean go to OUT_DIR/CORNER_VIEW.log, every endpoint's
 # slack to OUT_DIR/CORNER_VIEW.tsv, and scripts/slack_join.py then prints the
 # worst and mean of the flow and of each mode over the endpoints that both
@@ -44,14 +44,17 @@ read_view() {
 }
 
 for corner in slow typ fast; do
-    if [ ! -f "$spef_dir/$corner.spef" ]; then
-        echo "FAIL slack_table: no $spef_dir/$corner.spef"
+    # sign-off names each SPEF by its Liberty corner (slow_1p08V_125C.spef)
+    set -- "$spef_dir/${corner}"_*.spef
+    if [ $# -ne 1 ] || [ ! -f "$1" ]; then
+        echo "FAIL slack_table: not one $spef_dir/${corner}_*.spef"
         status=1
         continue
     fi
+    spef=$1
     read_view "$corner" flow flow/htp_flow.sdc "" &
-    read_view "$corner" func constraints/htp_func.sdc "$spef_dir/$corner.spef" &
-    read_view "$corner" shift constraints/htp_shift.sdc "$spef_dir/$corner.spef" &
+    read_view "$corner" func constraints/htp_func.sdc "$spef" &
+    read_view "$corner" shift constraints/htp_shift.sdc "$spef" &
     wait
 done
 # read_view runs in subshells above and removes the table of a failed
