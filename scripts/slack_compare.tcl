@@ -39,9 +39,6 @@ foreach shape {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
     read_liberty build/kit/sg13g2_sram/lib/${shape}_$sram_view($corner).lib
 }
 read_db $::env(SLACK_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SLACK_SDC)
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -71,6 +68,19 @@ if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
     file delete $tmp_name $scaled
     set source "extracted, capacitance x $cap_scale($corner)"
 }
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Read after the parasitics, as sign-off reads them: the port budgets of
+# the constraints take their reference register from the clock arrivals at
+# the time the SDC is read (/opt/signoff/sdc.tcl). Read before, on run r43's
+# final database, they took another reference, and the scan_in[3] path
+# read -0.017 ns of hold at fast where sign-off read +0.036 ns.
+set ::clock_tree_built 1
+read_sdc $::env(SLACK_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Slack
