@@ -724,31 +724,44 @@ a branch that overshot pulls no other up. A load may be padded past the
 latest load at one corner to close its lag at the other, except in the
 second ECO round, which only pulls early loads up (record r38).
 
-Run r42's figures, as far as it had run, against release 1.2's (run r39)
-are listed below. The flow's readings are derated, at slow / fast, on
-global-route parasitics after that stage's pads. The routed skews are the
-clock-skew script's on the extracted block before the ECO rounds, derates
-removed, at slow / typical / fast.
+Run r43's figures (commit 64b328d, the first run of this tree through
+sign-off) against release 1.2's (run r39) are listed below. The flow's
+readings are derated, at slow / fast, on global-route parasitics after that
+stage's pads. The routed and final skews and the final mean arrivals are
+the clock-skew script's and sign-off's, derates removed, at slow / typical
+/ fast. The tree cells are ``scripts/clock_cells.tcl``'s, clock gates
+apart.
 
 ==============================  =========================  =========================
-Figure                          Run r39                    Run r42
+Figure                          Run r39                    Run r43
 ==============================  =========================  =========================
 Tree cells, tree step           2,801 (44,613 um2)         1,766 (24,522 um2)
 Tree cells, global route        2,946 (45,928 um2)         1,941 (26,109 um2)
-Pads, tree step / global route  455 / 145                  402 / 175
+Tree cells, final               3,292 (49,067 um2)         2,526 (31,416 um2)
+Pads, final                     946                        1,162
 clk skew, global route (flow)   0.225 / 0.088 ns           0.374 / 0.206 ns
 clk mean, global route (flow)   3.343 / 1.284 ns           2.882 / 1.099 ns
 clk skew, routed                not read                   0.438 / 0.356 / 0.307 ns
-clk skew, final                 0.355 / 0.234 / 0.166 ns   not reached
+clk skew, final                 0.355 / 0.234 / 0.166 ns   0.554 / 0.423 / 0.325 ns
+clk mean arrival, final         3.608 / 2.215 / 1.448 ns   3.520 / 2.177 / 1.425 ns
+ring_clk skew, final            0.193 / 0.118 / 0.076 ns   0.151 / 0.081 / 0.048 ns
+Clock power, workload           7.01 mW                    5.31 mW
 ==============================  =========================  =========================
 
-The structure cuts the tree cells by a third and their area by 43%, and the
-mean arrival at global route falls by 0.46 ns at slow. The spread at global
-route is wider than release 1.2's, where trial t40 with the clock rule on
-the upper nets read 0.266 / 0.105 ns on the same placement (record r40),
-so the rule's halved resistance, now withdrawn, carried much of the
-balance. The spread is over the budget of section 8.2 at every corner
-once routed, and the ECO rounds pad it again.
+The structure cuts the tree cells at the tree step by 37% and their area by
+45%, and the mean arrival at global route falls by 0.46 ns at slow. The
+spread at global route is wider than release 1.2's, where trial t40 with
+the clock rule on the upper nets read 0.266 / 0.105 ns on the same
+placement (record r40), so the rule's halved resistance, now withdrawn,
+carried much of the balance. The spread is over the budget of section 8.2
+at every corner once routed. Each ECO round pads on the routed extraction
+and then routes every clock net again, which moves the arrivals it padded
+to: the second round read the first round's result at 0.705 ns (derated,
+slow) where the first had left it at 0.299 ns on its estimates, and it
+added 305 pads more (record r43). The final tree keeps 23% fewer cells and
+36% less area than release 1.2's and draws 1.7 mW less clock power, but
+its pads are almost half its cells, its mean arrival is only 0.09 ns
+shorter, and ``clk`` spreads wider than release 1.2's at every corner.
 
 The ECO stage on the routed block repairs the tree's last slow pins, SRAM
 clock pins included. A ``sg13g2_buf_4`` leaf whose sinks see 0.2 ns or more
@@ -886,8 +899,8 @@ whose copy differs from the kit's in one line, the capacitance limit of the
 ``A_DOUT`` bus (``0.064`` in the kit's, ``"6.4e-14"`` in the platform's). The flow's and sign-off's slack on the
 closing database are compared in record r33.
 
-9.2 Metal-only patch
---------------------
+9.2 Patch step
+--------------
 
 Routing the whole block again in the ECO stage's second round can push a
 long net over its slew limit after that round's repair has passed it (run
@@ -895,8 +908,8 @@ r28: ``u_lattice_banks/_643_`` at 2.921 ns against 2.507). The patch step
 reads the second round's extraction of its own database. A driver over its
 slew or capacitance limit gets a ``sg13g2_buf_8`` beside it for all its
 loads, and an input over its limit whose driver was not buffered gets a
-``sg13g2_buf_4`` beside it. Only the new cells may move, and only the nets
-of new or moved cells are routed again. The step extracts nothing before
+``sg13g2_buf_4`` beside it. Only new and resized cells may move, and only
+the nets of new, resized or moved cells are routed again. The step extracts nothing before
 the edit. On run r28's database, an extraction ahead of the same edit left
 wires that the router refused as non-orthogonal (DRT-1010), and run r25's
 sign-off found the router's patches missing from a database written after
@@ -911,6 +924,21 @@ on the extraction. In run r38, before that repair, the buffer on
 at -0.303 ns of hold at slow in sign-off, where the SRAMs ask for 0.86 ns.
 On that database the step now inserts 17 hold buffers and reads +0.053 ns
 after routing (record r38).
+
+The second round's own reading can also miss setup once routed, because
+that round times the nets it changes on placement estimates and then routes
+every net again, clock nets and their new pads included. In run r43 it
+repaired to +0.304 ns and sign-off read -0.490 ns at slow, on 21 endpoints
+behind ``u_curve_yellow/fanout1917``, a ``sg13g2_buf_2`` whose 8 loads span
+520 um (record r43). The patch step therefore also repairs setup where its
+reading of the routed extraction is below zero, to +0.1 ns
+(``PATCH_SETUP_SLACK_MARGIN``), without buffer removal, before its hold
+repair. The nets it changes are again timed on estimates until they are
+routed, so a round that changed anything is followed by another on its own
+extraction, up to three rounds, and the last one fills the block. On run
+r43's database the first round repaired to +0.110 ns and read -0.287 ns
+routed (a changed cell on a 757 um net), and the second read +0.039 ns
+(record r43, section 4).
 
 Repair leaves clock nets alone, so the patch step looks at clock drivers
 over the fanout limit itself. The timer counts antenna diodes as loads of

@@ -60,6 +60,7 @@ r39    86d4516  clean make signoff   +0.042    0.000     +0.053     0         0 
 r40    1b0a6f6  detailed route       not read  not read  not read   0         0        not read
 r41    a63da22  global route (stop)  not read  not read  not read   not run   none     not read
 r42    45e6048  ECO round 1 (stop)   -1.662    not read  -0.030     0         0        not read
+r43    64b328d  clean make signoff   -0.490    -3.258    +0.036     0         0        849,945
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -130,3 +131,6 @@ route once the ECO-round trials had found open kept wires. Trials t40 on
 run r39's placement are given in record r40. Run r42's row gives the first
 ECO round's own reading of the routed block before its repair, under the
 flow's constraints, where it stopped with GRT-0703 (record r40).
+Run r43 is the first clean-checkout ``make signoff`` of the tree balanced
+by structure to reach sign-off, with the ECO rounds' setup repair run
+without buffer removal; sign-off failed it on setup at slow (record r43).
