@@ -1652,3 +1652,28 @@ longer apply as stated. Every ECO round routes all nets again, and the
 clock nets keep only their Metal4 and Metal5 layer range. Section 8.1 of
 the HTP specification now describes the tree as coded (R80). The
 remaining findings were not taken up.
+
+Run r43 (commit 64b328d) took this tree through sign-off. Its figures bear
+on the open findings as follows; no finding was taken up in the flow
+(record r43).
+
+* R59: the SRAM write side is among sign-off's 21 setup misses at slow,
+  ``lattice_b1_lo`` ``A_ADDR[7]`` at -0.070 ns and ``lattice_b0_lo``
+  ``A_ADDR[5]`` at -0.036 ns; the read side's worst capture into
+  ``u_lattice_banks`` holds +0.189 ns. The SRAM clock pins arrive 3.263 to
+  3.381 ns at slow, inside the registers' 3.152 to 3.707 ns. R59 stays
+  open.
+* R60: in the shift mode at fast, 11 of the 6,219 scan data pins hold less
+  than 0.100 ns; the worst internal link holds +0.071 ns and the worst of
+  all is the ``scan_in[3]`` port path at +0.036 ns. R60 stays open: the
+  links' branches were not traced.
+* R66 and R68: the second ECO round read the first round's padded tree at
+  0.705 ns of spread (derated, slow) where the first had left it at 0.299
+  ns, and its own pads ended at 0.397 ns; the final spread is 0.554 /
+  0.423 / 0.325 ns against release 1.2's 0.355 / 0.234 / 0.166 ns. Pad
+  chains of six to nine ``sg13g2_buf_2`` in series stand ahead of gates in
+  the final database (``u_curve_magenta/segment_gate``, nine). Both stay
+  open, and the case of R76 (a round that moves the arrivals it padded to)
+  is what run r43 shows.
+* R63 to R65, R67, R69 and R70 were not re-read on run r43 and stay open as
+  stated above.
