@@ -61,6 +61,7 @@ r40    1b0a6f6  detailed route       not read  not read  not read   0         0 
 r41    a63da22  global route (stop)  not read  not read  not read   not run   none     not read
 r42    45e6048  ECO round 1 (stop)   -1.662    not read  -0.030     0         0        not read
 r43    64b328d  clean make signoff   -0.490    -3.258    +0.036     0         0        849,945
+r44    8844b06  patch and sign-off   +0.247    0.000     +0.033     0         0        850,046
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -134,3 +135,6 @@ flow's constraints, where it stopped with GRT-0703 (record r40).
 Run r43 is the first clean-checkout ``make signoff`` of the tree balanced
 by structure to reach sign-off, with the ECO rounds' setup repair run
 without buffer removal; sign-off failed it on setup at slow (record r43).
+Run r44 remade the patch step of commit 8844b06, with its setup rounds, and
+everything after it in run r43's build folder, and is release 1.3's
+closing run (record r43).

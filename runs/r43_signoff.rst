@@ -182,10 +182,97 @@ On a copy of run r43's build (trial t43, 3 threads, then 12):
   limit.
 * Round 3 was started and stopped once run r44 began: it read -0.154 ns
   judged and repaired to +0.117 ns on 2 nets. Its routed reading was not
-  taken.
+  taken on the copy; run r44 repeated all three rounds (section 5).
+
+The judged reading (capacitance 3% heavier, section 9.2 of the HTP
+specification) stands 0.14 to 0.19 ns below the fresh extraction on these
+paths, whose nets run several hundred micrometres: the output curves'
+logic lies spread over the south band and beside the interpolation, as the
+picture in section 5 shows.
 
 5. Run r44
 ==========
 
-Run r44's results are given in the table of runs and in the README; this
-section is completed with the release run.
+Run r44 remade the patch step and everything after it in run r43's build
+folder at 12 threads, from a clean checkout of commit 8844b06 (95 minutes:
+22 patch, 5 finish and views, 62 sign-off, of them 51 DRC, 6 own checks).
+Its three patch rounds equal the trial's:
+
+=====  ==========  ========================  ===========  ===========  =============
+Round  Judged in   Cells                     Nets routed  Setup,       Pins over a
+                                                          routed       limit after
+=====  ==========  ========================  ===========  ===========  =============
+1      -0.666      4 electrical, 2 setup,    47           -0.287       5
+                   12 sized up, 2 hold
+2      -0.427      1 electrical, 1 setup,    8            +0.039       0
+                   2 sized up
+3      -0.154      1 sized up                2            +0.246       0
+=====  ==========  ========================  ===========  ===========  =============
+
+Every round routed to 0 violations with no antenna net. Hold stayed at
++0.062 ns after round 1 (flow reading at fast), so the patch step added 2
+hold buffers, and the hold buffers over all steps are 152 / 13 / 126 / 42 /
+2, 335 in all.
+
+The recording run ended in SIGNOFF FAIL on the rebuilt check alone (30
+checks passed), because its views differ from release 1.2's, as a
+recording run's must. ``make signoff`` exited with status 2: of the own
+checks, ``clock-budget`` failed and every other passed (eight chains
+flushed, reset-x, the withdrawn macro absent from netlist and GDS, the
+floorplan check). The kit's decks as sign-off ran them wrote no marker
+between the macros or on them (``scripts/drc_markers.py``: 0, 0 and 0).
+
+============================  ===========================  ===========================
+Figure                        Release 1.2 (run r39)        Run r44
+============================  ===========================  ===========================
+Setup, func                   +0.042 / +2.485 / +3.625     +0.247 / +2.609 / +3.683
+Hold, func                    +0.149 / +0.092 / +0.053     +0.203 / +0.113 / +0.033
+Setup, shift                  +18.804 / +23.344 / +25.914  +18.824 / +23.350 / +25.926
+Hold, shift                   +0.149 / +0.092 / +0.053     +0.203 / +0.113 / +0.033
+``clk`` skew                  0.355 / 0.234 / 0.166        0.567 / 0.431 / 0.330
+``ring_clk`` skew             0.193 / 0.118 / 0.076        0.151 / 0.081 / 0.048
+``clk`` mean arrival          3.608 / 2.215 / 1.448        3.521 / 2.177 / 1.425
+``ring_clk`` mean arrival     1.894 / 1.165 / 0.767        1.957 / 1.196 / 0.775
+``clk`` registers, slow       3.323 to 3.678               3.152 to 3.719
+Clock slew, worst             76.0 ps                      107.5 ps
+Power, workload (typical)     23.63 mW, clock 7.01 mW      21.89 mW, clock 5.32 mW
+Cell area                     879,721 um2                  850,046 um2
+Tree cells, final             3,292 (49,067 um2)           2,526 (31,416 um2)
+Hold buffers, all steps       1,125                        335
+IR drop                       0.057% VDD, 0.079% VSS       0.076% VDD, 0.091% VSS
+============================  ===========================  ===========================
+
+The final tree has run r43's cells (the patch step touches no clock net);
+the ``clk`` spread moved from 0.554 to 0.567 ns at slow, with the same
+earliest pin and a later latest one, which was not traced further. The
+region densities of run r44's final database were not read; run r43's are
+in section 3.
+
+.. image:: r44_final.png
+   :width: 480
+
+6. Release run
+==============
+
+The release run's verdict is given in the README's release table once it
+has ended.
+
+7. Not done
+===========
+
+* ``clk`` is over its skew budget at every corner, wider than release
+  1.2's, and ``clock-budget`` stays in ``signoff/pending``.
+* Clock network power (5.32 mW, target 5.0), tree cells (2,526, target
+  1,500) and the mean ``clk`` insertion at slow (3.521 ns, target 2.5)
+  miss the targets of this work. Three structures have been recorded
+  against them: release 1.2's padded tree (record r39), trial v1 (record
+  r40, section 2) and the tree balanced by structure (this record). What
+  limits all three is the padding: pads are 946 of release 1.2's 3,292
+  cells and 1,162 of this tree's 2,526, and the ECO rounds' pads, placed
+  and judged before their own reroute, are what the routed tree then
+  undoes (section 2).
+* Clock nets are not kept through the ECO rounds; every round routes every
+  net again, and no routing rule is applied to clock nets beyond their
+  Metal4 and Metal5 layer range (record r40).
+* The scan_mode=1 paths are timed by sign-off only (HTP specification,
+  section 9.3).

@@ -3,7 +3,14 @@
 # model_arcs.py : boundary timing tables from the timing models
 # ----------------------------------------------------------------------------
 #
-# Usage: model_arcs.py [VIEW_FOLDER]
+# Usage: model_arcs.py [VIEW_FOLDER] [--arrivals CLK_S,CLK_T,CLK_F RING_S,RING_T,RING_F]
+#
+# Prints the models' insertion delays and boundary arcs. With --arrivals
+# (the mean clock arrivals at the registers at slow, typical and fast, in
+# ns, as sign-off reports them) it also prints the margins that the arcs
+# leave against the port budgets of constraints/htp_func.sdc, for a chip
+# that brings each clock edge to the block's clock pin at one time
+# (HTP integration notes, section 6.2).
 
 import fnmatch
 import math
@@ -356,6 +363,57 @@ def boundary_rows(libraries):
     return rows
 
 
+# Periods and budgets of the functional constraints, read from their
+# "set NAME VALUE" lines.
+def sdc_numbers(path, names):
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.fullmatch(r"\s*set\s+(\w+)\s+([0-9.]+)\s*", line)
+        if match and match.group(1) in names:
+            found[match.group(1)] = float(match.group(2))
+    missing = [name for name in names if name not in found]
+    if missing:
+        raise Failed(f"{path} sets no {', '.join(missing)}")
+    return found
+
+
+# Input setup is the period less the model's setup, the mean arrival and
+# the budget; input hold is the mean arrival less the model's hold. Output
+# setup is the period less the budget and the largest clock-to-output past
+# the mean arrival; output hold is the smallest clock-to-output past it.
+def margin_rows(libraries, arrivals):
+    sdc = sdc_numbers(ROOT / "constraints" / "htp_func.sdc",
+                      ("clk_period", "ring_clk_period", "rgb_budget", "dot_budget", "ring_budget"))
+    period = {"clk": sdc["clk_period"], "ring_clk": sdc["ring_clk_period"]}
+    budget = {"rgb": sdc["rgb_budget"], "dot": sdc["dot_budget"], "ring": sdc["ring_budget"]}
+    rows = []
+    for label, pattern, direction, clock, _ in GROUPS:
+        size = budget[pattern.split("_")[0]]
+        setups, holds = [], []
+        for index, (corner, _) in enumerate(CORNERS):
+            library = libraries[corner]
+            names = library.members(label, pattern, direction)
+            mean = arrivals[clock][index]
+            if direction == "input":
+                setup = max(value for name in names
+                            for value in library.arc_values(name, TIMING_TYPES["setup"], clock, CONSTRAINT_TABLES))
+                hold = max(value for name in names
+                           for value in library.arc_values(name, TIMING_TYPES["hold"], clock, CONSTRAINT_TABLES))
+                setups.append(period[clock] - setup - mean - size)
+                holds.append(mean - hold)
+            else:
+                delays = [value for name in names
+                          for value in library.arc_values(name, TIMING_TYPES["clock to output"], clock,
+                                                          DELAY_TABLES, library.load)]
+                setups.append(period[clock] - size - (max(delays) - mean))
+                holds.append(min(delays) - mean)
+        rows.append((label, decimals(size, 1), " / ".join(decimals(v, 3) for v in setups),
+                     " / ".join(decimals(v, 3) for v in holds)))
+    order = {"input": 0, "output": 1}
+    rows.sort(key=lambda row: order[next(g[2] for g in GROUPS if g[0] == row[0])])
+    return rows
+
+
 def decimals(value, places):
     return f"{round(value, places) + 0.0:.{places}f}"
 
@@ -371,11 +429,25 @@ def simple_table(header, rows):
 
 
 def main():
-    if len(sys.argv) > 2 or sys.argv[1:] in (["-h"], ["--help"]):
-        print("usage: model_arcs.py [VIEW_FOLDER]", file=sys.stderr)
+    usage = "usage: model_arcs.py [VIEW_FOLDER] [--arrivals CLK_S,CLK_T,CLK_F RING_S,RING_T,RING_F]"
+    args = sys.argv[1:]
+    arrivals = None
+    if "--arrivals" in args:
+        at = args.index("--arrivals")
+        try:
+            values = [[float(v) for v in text.split(",")] for text in args[at + 1:at + 3]]
+        except ValueError:
+            values = []
+        if len(values) != 2 or any(len(v) != 3 for v in values):
+            print(usage, file=sys.stderr)
+            return 2
+        arrivals = {"clk": values[0], "ring_clk": values[1]}
+        args = args[:at] + args[at + 3:]
+    if len(args) > 1 or args in (["-h"], ["--help"]):
+        print(usage, file=sys.stderr)
         return 2
-    name = sys.argv[1] if len(sys.argv) == 2 else "views"
-    folder = Path(name) if len(sys.argv) == 2 else ROOT / name
+    name = args[0] if args else "views"
+    folder = Path(name) if args else ROOT / name
     if not folder.is_dir():
         raise Failed(f"{folder} is not a folder")
     libraries = {corner: Library(folder / f"htp_{corner}.lib") for corner, _ in CORNERS}
@@ -385,7 +457,13 @@ def main():
 
     # Output
     stamp = f".. generated by scripts/model_arcs.py from {os.path.normpath(name)}"
-    print("\n".join([stamp, "", *insertion, "", stamp, "", *boundary]))
+    lines = [stamp, "", *insertion, "", stamp, "", *boundary]
+    if arrivals:
+        margins = simple_table(("Ports", "Budget", "Setup margin", "Hold margin"), margin_rows(libraries, arrivals))
+        clk = " / ".join(decimals(v, 3) for v in arrivals["clk"])
+        ring = " / ".join(decimals(v, 3) for v in arrivals["ring_clk"])
+        lines += ["", f"{stamp}, mean arrivals clk {clk}, ring_clk {ring}", "", *margins]
+    print("\n".join(lines))
     return 0
 
 
