@@ -18,13 +18,15 @@ macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
 Every figure in these notes names the flow run and commit that produced it.
-Release 1.2 comes from run r39, one clean-checkout ``make signoff`` of
-commit 86d4516 that built the block from the RTL to GDS, wrote the views
-and ran sign-off. Release 1.2 changed only the clock tree and the ECO
-stage, and kept the outline, the pins, the floorplan and the supply straps
-of release 1.1. Where these notes give run r28's figures for those, they
-hold for run r39, whose abstract equals release 1.0's. The main figures
-are listed below.
+Release 1.3 comes from runs r43 and r44: run r43, one clean-checkout ``make
+signoff`` of commit 64b328d, built the block from the RTL to GDS, and run
+r44 remade its patch step and everything after it with commit 8844b06, in
+the same build folder, wrote the views and ran sign-off (record r43).
+Release 1.3 changed only the clock tree, the flow's constraints and the
+ECO and patch steps, and kept the outline, the pins, the floorplan and the
+supply straps of release 1.1. Where these notes give run r28's or run
+r39's figures for those, they hold for run r44, whose abstract equals
+release 1.0's. The main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
@@ -33,19 +35,22 @@ Outline                     1,823 x 1,216 um                r39, commit 86d4516
 Logic cells, synthesized    46,773                          r39, commit 86d4516
 Flip-flops                  6,219, all scanned              r39, commit 86d4516
 Clock gates                 96 ``sg13g2_slgcp_1``           r39, commit 86d4516
-Standard-cell area, final   879,721 um2, fill excluded      r39, commit 86d4516
+Standard-cell area, final   850,046 um2, fill excluded      r44, commit 8844b06
 Macro area                  901,705 um2                     r39, commit 86d4516
-Power, workload             23.63 mW at the typical corner  r39, commit 86d4516
-Sign-off verdict            SIGNOFF PASS (release)          r39, commit 86d4516
+Power, workload             21.89 mW at the typical corner  r44, commit 8844b06
+Sign-off verdict            see the release table below     r44, commit 8844b06
 ==========================  ==============================  =====================
 
-Release 1.2 is signed off. The release run on the build of run r39 passed
-every check: routing, antenna, DRC, LVS, IR drop, power, the clock checks,
-the electrical limits, and setup and hold at every corner in both modes
-(worst setup +0.042 ns at the slow corner, worst hold +0.053 ns at the fast
-corner). The skew of ``clk`` is over the budget of the HTP specification
-(section 8.2), which sign-off does not judge, and setup and hold are met
-with that skew. The views committed under ``views/`` are run r39's.
+The recording run of run r44 passed every check but the rebuilt check,
+which compares the new views with release 1.2's: routing, antenna, DRC,
+LVS, IR drop, power, the clock checks, the electrical limits, and setup and
+hold at every corner in both modes (worst setup +0.247 ns at the slow
+corner, worst hold +0.033 ns at the fast corner). The release run's verdict
+is given in the README's release table. The skew of ``clk`` is over the
+budget of the HTP specification (section 8.2), which sign-off does not
+judge, and setup and hold are met with that skew. The views committed
+under ``views/`` are run r44's. Release 1.2 (run r39, commit 3dc7f70)
+stays buildable from its commit.
 
 2. Views
 ========
@@ -172,18 +177,18 @@ at 1.2 V, from the chip's supply to any cell of the block. The drop of the
 chip's grid up to the feed points and the drop of the block from the feed
 points to its cells add, so the chip's grid may use only what the block
 leaves. Sign-off measures the block's share with ideal supplies at the feed
-points of section 4.2. The shares of run r39 are listed below.
+points of section 4.2. The shares of run r44 are listed below.
 
 =====  ================  ===========  ========================  ===================
 Rail   Block drop        Share of 3%  Left for the chip's grid  Run
 =====  ================  ===========  ========================  ===================
-VDD    0.69 mV (0.057%)  1.9%         35.3 mV (2.943%)          r39, commit 86d4516
-VSS    0.95 mV (0.079%)  2.6%         35.0 mV (2.921%)          r39, commit 86d4516
+VDD    0.91 mV (0.076%)  2.5%         35.1 mV (2.924%)          r44, commit 8844b06
+VSS    1.09 mV (0.091%)  3.0%         34.9 mV (2.909%)          r44, commit 8844b06
 =====  ================  ===========  ========================  ===================
 
 The block's drop was computed from its average power over the whole
-workload run of the testbench (23.63 mW at the typical corner, 19.7 mA, in
-run r39). Pixels flow during 23% of that run, and the rest is reset,
+workload run of the testbench (21.89 mW at the typical corner, 18.2 mA, in
+run r44). Pixels flow during 23% of that run, and the rest is reset,
 enumeration and the configuration and lattice load over the ring. The drop
 during a sustained pixel stream is therefore larger and has not been
 computed, so the chip's grid should not be planned on the whole remainder.
@@ -208,7 +213,7 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delays of run r39 (commit 86d4516) are listed below, in ns
+The insertion delays of run r44 (commit 8844b06) are listed below, in ns
 from the clock pin to the register clock pins. The model columns are the
 shortest and longest clock tree paths of the timing models (rising edge,
 ``scripts/model_arcs.py``), with an ideal transition at the pin, and are
@@ -222,24 +227,27 @@ database at each run.
 ============  ======  =========  =========  =============  =============
 Clock         Corner  Model min  Model max  Registers min  Registers max
 ============  ======  =========  =========  =============  =============
-``clk``       slow    3.261      3.642      3.323          3.678
-``clk``       typ     2.017      2.251      2.101          2.335
-``clk``       fast    1.335      1.488      1.414          1.580
-``ring_clk``  slow    1.742      1.946      1.778          1.971
-``ring_clk``  typ     1.078      1.196      1.124          1.243
-``ring_clk``  fast    0.716      0.787      0.758          0.834
+``clk``       slow    3.050      3.674      3.152          3.719
+``clk``       typ     1.884      2.316      1.992          2.423
+``clk``       fast    1.241      1.538      1.339          1.668
+``ring_clk``  slow    1.754      1.920      1.826          1.977
+``ring_clk``  typ     1.096      1.177      1.163          1.243
+``ring_clk``  fast    0.721      0.766      0.778          0.827
 ============  ======  =========  =========  =============  =============
 
-The nine macro clock pins arrive between 3.369 and 3.578 ns at the slow
-corner, 2.128 and 2.274 ns at the typical corner and 1.430 and 1.541 ns at
-the fast corner (run r39). The spread of ``clk`` over all its registers and
-macros (0.355 ns at slow, 0.234 at typical, 0.166 at fast) is over the
-specification's skew budget, so a chip path between a copy's registers and
-another block's must be timed with these arrivals rather than with one
-insertion delay. The mean insertion delay of ``clk`` is 3.608 / 2.215 /
-1.448 ns at slow / typical / fast, about 0.4 ns longer at slow than release
-1.1's, because the designed tree pads every branch up to the latest one
-(HTP specification, section 8.1).
+The nine macro clock pins arrive between 3.263 and 3.381 ns at the slow
+corner, 2.070 and 2.131 ns at the typical corner and 1.413 and 1.445 ns at
+the fast corner (run r44). The spread of ``clk`` over all its registers and
+macros (0.567 ns at slow, 0.431 at typical, 0.330 at fast) is over the
+specification's skew budget, and wider than release 1.2's (0.355 / 0.234 /
+0.166 ns), so a chip path between a copy's registers and another block's
+must be timed with these arrivals rather than with one insertion delay. The
+mean insertion delay of ``clk`` is 3.521 / 2.177 / 1.425 ns at slow /
+typical / fast, and of ``ring_clk`` 1.957 / 1.196 / 0.775 ns (sign-off's
+figures of run r44), against release 1.2's 3.608 / 2.215 / 1.448 and
+1.894 / 1.165 / 0.767 ns (HTP specification, section 8.1). The tree draws
+5.32 mW of the block's 21.89 mW on the workload, against 7.01 of 23.63 mW
+in release 1.2.
 
 6. Port timing
 ==============
@@ -276,7 +284,7 @@ assertion is asynchronous.
 6.2 Boundary timing of the models
 ---------------------------------
 
-The arcs of release 1.2's timing models (run r39, commit 86d4516) are
+The arcs of release 1.3's timing models (run r44, commit 8844b06) are
 summarized below, in ns relative to the block's clock pin, with outputs at
 a 20 fF load, as ``scripts/model_arcs.py`` reads them from ``views/``.
 Setup and hold are the largest over the ports of each row, and
@@ -285,15 +293,15 @@ clock-to-output is given as the smallest and largest.
 =================  ===============  ============  ============  ============
 Ports              Arc              Slow          Typical       Fast
 =================  ===============  ============  ============  ============
-``rgb_*`` inputs   setup            -2.402        -1.471        -0.978
-``rgb_*`` inputs   hold             2.586         1.582         1.036
-``rgb_ready``      clock to output  4.12 to 4.14  2.53 to 2.55  1.67 to 1.68
-``dot_*`` outputs  clock to output  4.02 to 4.72  2.48 to 2.88  1.63 to 1.87
-``dot_ready``      setup            1.059         0.540         0.254
-``dot_ready``      hold             2.296         1.413         0.934
-``ring_in_*``      setup            -0.692        -0.430        -0.296
-``ring_in_*``      hold             0.878         0.539         0.351
-``ring_out_*``     clock to output  2.37 to 2.64  1.47 to 1.62  0.97 to 1.06
+``rgb_*`` inputs   setup            -2.421        -1.535        -1.040
+``rgb_*`` inputs   hold             2.583         1.630         1.088
+``rgb_ready``      clock to output  4.10 to 4.12  2.57 to 2.59  1.72 to 1.73
+``dot_*`` outputs  clock to output  3.86 to 4.48  2.39 to 2.75  1.57 to 1.77
+``dot_ready``      setup            0.956         0.486         0.235
+``dot_ready``      hold             2.117         1.313         0.866
+``ring_in_*``      setup            -0.764        -0.467        -0.311
+``ring_in_*``      hold             0.938         0.569         0.365
+``ring_out_*``     clock to output  2.43 to 2.75  1.50 to 1.69  0.99 to 1.09
 =================  ===============  ============  ============  ============
 
 The clock-to-output delays include the block's insertion delay, and the
@@ -305,8 +313,8 @@ clock-to-output of ``scan_out[*]`` and setup of ``rst_n`` and
 A chip that brings the clock edge to the block's clock pin at one time,
 with the port delays inside the budgets of section 6.1, leaves the margins
 below on these arcs, in ns at slow / typical / fast. The budgets count from
-the mean arrival at the registers (``clk`` 3.608 / 2.215 / 1.448 ns,
-``ring_clk`` 1.894 / 1.165 / 0.767 ns, sign-off's figures of run r39), so
+the mean arrival at the registers (``clk`` 3.521 / 2.177 / 1.425 ns,
+``ring_clk`` 1.957 / 1.196 / 0.775 ns, sign-off's figures of run r44), so
 an input arrives at the pin between that arrival and that arrival plus its
 budget, and an output must leave the pin before the next edge at the
 registers less its budget. Input setup is the period less the model's
@@ -318,17 +326,22 @@ smallest clock-to-output past the mean arrival.
 =================  ======  ==========================  =======================
 Ports              Budget  Setup margin                Hold margin
 =================  ======  ==========================  =======================
-``rgb_*`` inputs   4.4     4.102 / 4.564 / 4.838       1.022 / 0.633 / 0.412
-``dot_ready``      3.9     1.141 / 3.053 / 4.106       1.312 / 0.802 / 0.514
-``ring_in_*``      8.0     10.798 / 11.265 / 11.529    1.016 / 0.626 / 0.416
-``rgb_ready``      4.4     4.776 / 4.973 / 5.076       0.512 / 0.315 / 0.222
-``dot_*`` outputs  3.9     4.696 / 5.143 / 5.386       0.412 / 0.265 / 0.182
-``ring_out_*``     8.0     11.254 / 11.545 / 11.707    0.476 / 0.305 / 0.203
+``rgb_*`` inputs   4.4     4.208 / 4.666 / 4.923       0.938 / 0.547 / 0.337
+``dot_ready``      3.9     1.331 / 3.145 / 4.148       1.404 / 0.864 / 0.559
+``ring_in_*``      8.0     10.807 / 11.271 / 11.536    1.020 / 0.627 / 0.410
+``rgb_ready``      4.4     4.711 / 4.896 / 5.004       0.577 / 0.397 / 0.296
+``dot_*`` outputs  3.9     4.849 / 5.237 / 5.463       0.338 / 0.213 / 0.149
+``ring_out_*``     8.0     11.203 / 11.510 / 11.683    0.476 / 0.304 / 0.213
 =================  ======  ==========================  =======================
 
 Every margin is positive, so the models agree with the budgets that
-sign-off holds inside the block. The margins were computed by hand from
-the two tables above and were not checked by a chip-level timing run.
+sign-off holds inside the block. The margins are printed by
+``scripts/model_arcs.py views --arrivals 3.521,2.177,1.425
+1.957,1.196,0.775``, which reads the periods and budgets from
+``constraints/htp_func.sdc``; on release 1.2's models and arrivals it gave
+the hand-computed margins of that release to within 0.005 ns (the hand
+figures used the table's rounded clock-to-output). They were not checked
+by a chip-level timing run.
 
 6.3 Constraints at the chip
 ---------------------------
@@ -437,11 +450,11 @@ lattice macros fill the west of the core above a 259 um band of cells, and
 the error buffer sits in its north-east corner. Their places are given in
 the HTP memory map, section 2. Every two macros stand at least 7.56 um
 apart, so the kit's spacing rules hold between the SRAM layouts, and the
-kit's decks found no marker in or between them (runs r34 and r39). Their halos lie inside the core and ask
+kit's decks found no marker in or between them (runs r34, r39 and r44). Their halos lie inside the core and ask
 nothing of the chip.
 
 The routed block also uses the margin between core and die edge. The least
-distances from each die edge in run r39 (commit 86d4516) are listed below.
+distances from each die edge in run r44 (commit 8844b06) are listed below.
 The wire column was measured by ``scripts/edge_clearance.tcl`` on the final
 database and counts the wire segments and via enclosures of every signal
 net on Metal2 to Metal5, apart from the nets that join a block pin. The GDS
@@ -451,10 +464,10 @@ run, over Metal1, NWell, Activ and GatPoly of the whole hierarchy.
 =====  ==========  ======  ======================================  ================
 Edge   Wire (um)   Layer   Net                                     GDS (um)
 =====  ==========  ======  ======================================  ================
-South   9.935      Metal2  ``u_config_regs/net9557``               22.460 (Metal1)
-East    7.015      Metal3  ``u_egress/read_pointer[0]``            19.830 (NWell)
-West    3.215      Metal3  ``u_lattice_banks/bank_word[106]``      19.920 (NWell)
-North  16.335      Metal2  ``net9264``                             21.300 (Metal1)
+South   3.215      Metal4  ``u_tetra_interp/net8681``              22.460 (Metal1)
+East   18.055      Metal3  ``net1245``                             19.830 (NWell)
+West    2.255      Metal3  ``u_lattice_banks/bank_word[117]``      19.920 (NWell)
+North  15.915      Metal2  ``u_ring_node/net8312``                 21.300 (Metal1)
 =====  ==========  ======  ======================================  ================
 
 The abstract carries no antenna values, so the chip's router cannot judge
@@ -486,12 +499,12 @@ the matrix size, so every copy continues its neighbour's matrix with a
 column phase of 0.
 
 The ring between two copies is a path from one copy's ``ring_out_*`` to the
-next copy's ``ring_in_*``. With release 1.2's models (run r39, commit
-86d4516, section 6.2) at a 20 fF load it takes at most 2.64 ns of
-clock-to-output and -0.692 ns of setup at the slow corner, which leaves
-18.05 ns of the 20 ns period for the wire and the clock skew between the
-copies. At the fast corner the shortest clock-to-output (0.97 ns) exceeds
-the hold (0.351 ns) by 0.62 ns, which bounds how much later ``ring_clk``
+next copy's ``ring_in_*``. With release 1.3's models (run r44, commit
+8844b06, section 6.2) at a 20 fF load it takes at most 2.75 ns of
+clock-to-output and -0.764 ns of setup at the slow corner, which leaves
+18.01 ns of the 20 ns period for the wire and the clock skew between the
+copies. At the fast corner the shortest clock-to-output (0.99 ns) exceeds
+the hold (0.365 ns) by 0.63 ns, which bounds how much later ``ring_clk``
 may reach the receiving copy than the sending one, before the chip's hold
 uncertainty.
 
