@@ -762,6 +762,10 @@ added 305 pads more (record r43). The final tree keeps 23% fewer cells and
 36% less area than release 1.2's and draws 1.7 mW less clock power, but
 its pads are almost half its cells, its mean arrival is only 0.09 ns
 shorter, and ``clk`` spreads wider than release 1.2's at every corner.
+Run r44 (commit 8844b06), release 1.3's closing run, remade only the patch
+step onward on run r43's build and kept its tree: ``clk`` spreads over
+0.567 / 0.431 / 0.330 ns with a mean arrival of 3.521 / 2.177 / 1.425 ns,
+and the clock network draws 5.32 mW (record r43, section 5).
 
 The ECO stage on the routed block repairs the tree's last slow pins, SRAM
 clock pins included. A ``sg13g2_buf_4`` leaf whose sinks see 0.2 ns or more

@@ -35,14 +35,14 @@ build/signoff/release`` in the same folder (section 5).
 The flow's own readings of the ECO rounds (flow constraints, derated, at
 slow, ns) were:
 
-====================  =========  ========  ==========  =========  ============  ==========  =============
-Round                 Setup in   Hold in   Electrical  Clock      ``clk`` skew  Setup as    Hold buffers
-                                           pins in     pads       routed, after repaired
+====================  =========  ========  ==========  =========  ==============  ==========  =============
+Round                 Setup in   Hold in   Electrical  Clock      ``clk`` skew    Setup as    Hold buffers
+                                           pins in     pads       routed, after   repaired
                                                                   pads
-====================  =========  ========  ==========  =========  ============  ==========  =============
-ECO round 1           -1.662     -0.030    198         280        0.504, 0.299  +0.314      126
-ECO round 2           -1.961     -0.083    54          305        0.705, 0.397  +0.304      42
-====================  =========  ========  ==========  =========  ============  ==========  =============
+====================  =========  ========  ==========  =========  ==============  ==========  =============
+ECO round 1           -1.662     -0.030    198         280        0.504, 0.299    +0.314      126
+ECO round 2           -1.961     -0.083    54          305        0.705, 0.397    +0.304      42
+====================  =========  ========  ==========  =========  ==============  ==========  =============
 
 Both rounds' setup repair ran to the end without buffer removal, and both
 routed to 0 violations with no antenna net. Each round routes every net
