@@ -248,6 +248,34 @@ earliest pin and a later latest one, which was not traced further. The
 region densities of run r44's final database were not read; run r43's are
 in section 3.
 
+``scripts/slack_table.sh`` (commit ce5d16f's reading order) on run r44's
+final database and sign-off's SPEF of the recording run, over the common
+endpoints of each mode, in ns:
+
+======  =====  =====  ==========  ===========  ===============  ==========  ==========
+Corner  Mode   Check  Endpoints   Flow, worst  Sign-off, worst  Flow, mean  Sign-off,
+                                                                            mean
+======  =====  =====  ==========  ===========  ===============  ==========  ==========
+slow    func   setup  19,186      +0.246       +0.246           15.506      5.945
+slow    func   hold   19,159      +0.203       +0.203           2.321       2.321
+slow    shift  setup  18,755      +0.246       +18.824          15.732      31.384
+slow    shift  hold   12,515      +0.203       +0.203           0.862       0.862
+typ     func   setup  19,186      +2.608       +2.608           17.249      7.689
+typ     func   hold   19,159      +0.113       +0.113           1.336       1.336
+typ     shift  setup  18,755      +2.608       +23.350          17.481      33.430
+typ     shift  hold   12,515      +0.113       +0.113           0.506       0.506
+fast    func   setup  19,186      +3.683       +3.683           18.222      8.662
+fast    func   hold   19,159      +0.033       +0.033           0.781       0.781
+fast    shift  setup  18,755      +3.683       +25.926          18.457      34.577
+fast    shift  hold   12,515      +0.033       +0.033           0.304       0.304
+======  =====  =====  ==========  ===========  ===============  ==========  ==========
+
+Each worst figure equals sign-off's own report. The means differ for the
+reason given in section 3. A first reading of this table ran run r43's
+checkout of ``scripts/slack_compare.tcl`` (constraints read before the
+parasitics) and gave -0.021 ns of hold at fast on the same ``scan_in[3]``
+port path; it was discarded for the reason of section 3.
+
 .. image:: r44_final.png
    :width: 480
 
