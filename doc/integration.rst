@@ -38,15 +38,15 @@ Clock gates                 96 ``sg13g2_slgcp_1``           r39, commit 86d4516
 Standard-cell area, final   850,046 um2, fill excluded      r44, commit 8844b06
 Macro area                  901,705 um2                     r39, commit 86d4516
 Power, workload             21.89 mW at the typical corner  r44, commit 8844b06
-Sign-off verdict            see the release table below     r44, commit 8844b06
+Sign-off verdict            SIGNOFF PASS (release)          r44, commit 8844b06
 ==========================  ==============================  =====================
 
 The recording run of run r44 passed every check but the rebuilt check,
 which compares the new views with release 1.2's: routing, antenna, DRC,
 LVS, IR drop, power, the clock checks, the electrical limits, and setup and
 hold at every corner in both modes (worst setup +0.247 ns at the slow
-corner, worst hold +0.033 ns at the fast corner). The release run's verdict
-is given in the README's release table. The skew of ``clk`` is over the
+corner, worst hold +0.033 ns at the fast corner). The release run on the same
+build passed every check (32). The skew of ``clk`` is over the
 budget of the HTP specification (section 8.2), which sign-off does not
 judge, and setup and hold are met with that skew. The views committed
 under ``views/`` are run r44's. Release 1.2 (run r39, commit 3dc7f70)

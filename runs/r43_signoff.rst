@@ -282,8 +282,14 @@ port path; it was discarded for the reason of section 3.
 6. Release run
 ==============
 
-The release run's verdict is given in the README's release table once it
-has ended.
+After ``make update-views``, ``signoff run signoff/htp.toml --release --out
+build/signoff/release`` on the same build ended in SIGNOFF PASS, 32 checks
+passed (frozen and levels not applicable), in 37 minutes: the rebuilt check
+passed against the new views, the record check passed against the
+recording run's 18 figures, and DRC ran on the main deck only, as sign-off
+runs it for a release of over 10,000 cells. The release commit commits run
+r44's timing models (the abstract is unchanged) and its row of
+``runs/signoff.csv``.
 
 7. Not done
 ===========
