@@ -310,3 +310,8 @@ r44's timing models (the abstract is unchanged) and its row of
   Metal4 and Metal5 layer range (record r40).
 * The scan_mode=1 paths are timed by sign-off only (HTP specification,
   section 9.3).
+* The ECO rounds and the patch step read their constraints before their
+  parasitics, so their port budgets may take another reference register
+  than sign-off's (section 3). The patch step read +0.062 ns of hold at
+  fast where sign-off read +0.033 ns; which endpoints differ was not
+  traced, and the flow's stages were not changed.
