@@ -125,7 +125,7 @@ $(RESULTS)/5_2_eco.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl
 	    { tail -20 $(LOGS)/5_2_eco_2.log; exit 1; }
 	grep '^ECO' $(LOGS)/5_2_eco_2.log
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco.odb flow/eco_patch.tcl
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco.odb flow/eco_patch.tcl flow/clock_balance.py
 	$(MAKE) --no-print-directory -f flow/Makefile eco-patch
 
 # The patch reads the second round's extraction of 5_2_eco.odb, or the one
@@ -143,7 +143,7 @@ eco-patch:
 	    log=$(LOGS)/5_2_eco_patch_$$round.log; \
 	    PATCH_IN=$$in PATCH_SPEF=$$spef PATCH_DRC=$$drc PATCH_TAG=patch_$$round PATCH_SDC=$(RESULTS)/5_1_grt.sdc \
 	        PATCH_OUT=$(RESULTS)/5_2_eco_patch_$$round.odb PATCH_FILLED=$(RESULTS)/5_3_fillcell.odb \
-	        PATCH_REPORT=$(REPORTS) $(OPENROAD) flow/eco_patch.tcl > $$log 2>&1 || \
+	        PATCH_REPORT=$(REPORTS) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/eco_patch.tcl > $$log 2>&1 || \
 	        { tail -20 $$log; exit 1; }; \
 	    grep '^PATCH' $$log | sed "s/^PATCH/PATCH $$round/"; \
 	    [ -f $(REPORTS)/eco_patch_$${round}_after.spef.slow ] || break; \
@@ -261,8 +261,9 @@ eco_inputs            = flow/eco.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/g
 eco_results           = $(RESULTS)/5_2_eco.odb
 
 patch_after           = eco
-patch_settings        = PATCH_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-patch_inputs          = flow/eco_patch.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/global_route_pre.tcl
+patch_settings        = PATCH_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PATCH_CLOCK_WINDOW
+patch_inputs          = flow/eco_patch.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/global_route_pre.tcl \
+                        flow/clock_tree.tcl flow/clock_balance.py
 patch_results         = $(addprefix $(RESULTS)/,5_3_fillcell.odb 5_route.odb 5_route.sdc)
 
 finish_after          = patch

@@ -160,5 +160,13 @@ export ECO_HOLD_SLACK_MARGIN  = 0.1
 # (flow/eco_patch.tcl).
 export PATCH_SETUP_SLACK_MARGIN = 0.1
 
+# The patch step balances clk on the routed extraction, where the clock
+# routes that it does not change stay (flow/eco_patch.tcl,
+# flow/clock_balance.py): every subtree's middle within this window of one
+# target at the slow and the fast corner, in ns as the flow reads them
+# (derated 5%). The skew budget of HTP specification section 8.2 is 0.300
+# and 0.135 ns; the rest is left for the routes of the changed nets.
+export PATCH_CLOCK_WINDOW = 0.24 0.11
+
 # Fill cells only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

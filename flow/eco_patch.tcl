@@ -16,7 +16,7 @@ proc fail {text} {
 }
 
 foreach name {PATCH_IN PATCH_SPEF PATCH_SDC PATCH_DRC PATCH_TAG PATCH_OUT PATCH_FILLED PATCH_REPORT HOLD_SLACK_MARGIN
-              PATCH_SETUP_SLACK_MARGIN PDK_ROOT FLOW_HOME} {
+              PATCH_SETUP_SLACK_MARGIN PATCH_CLOCK_WINDOW PYTHON_EXE PDK_ROOT FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -173,6 +173,91 @@ proc violation_nets {report block} {
     return [dict values $nets]
 }
 
+# ----------------------------------------------------------------------------
+# Clock balance on the kept routes
+# ----------------------------------------------------------------------------
+
+# The ECO rounds pad the tree on their own extraction and then route every
+# net again, clock nets included, which moves the arrivals that they padded
+# to (run r43: 0.299 ns of clk spread as padded in the first round, 0.705
+# ns once routed, derated, at slow). The patch routes only the nets that it
+# changes, so it balances clk once more on the routed extraction: the tree
+# as the timer reads it goes to flow/clock_balance.py, which picks pads to
+# take out (those nearest a late subtree's load) and pads to add (in front
+# of an early subtree) so that every subtree's middle comes to one target
+# within PATCH_CLOCK_WINDOW (slow and fast, ns, derated), and the edits
+# are made here before any repair. ring_clk is within its budget and is
+# left as it is.
+source flow/clock_tree.tcl
+
+# Each node is named by its clock input pin.
+proc dump_clock_tree {clock path} {
+    set bterm [clock_tree::clock_source_net $clock]
+    set file [open $path w]
+    puts $file "# clock $clock of $::env(PATCH_IN): name kind parent slow fast (written by flow/eco_patch.tcl)"
+    puts $file "[$bterm getName] root - 0 0"
+    set stack [list [list [$bterm getNet] [$bterm getName]]]
+    while {[llength $stack] > 0} {
+        lassign [lindex $stack end] net parent
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[clock_tree::is_diode $inst]} {
+                continue
+            }
+            set name [clock_tree::pin_name $iterm]
+            set pin [get_pins $name]
+            set slow [clock_tree::arrival $pin max]
+            set fast [clock_tree::arrival $pin min]
+            if {$slow eq "" || $fast eq ""} {
+                fail "clock pin $name has no arrival"
+            }
+            if {[clock_tree::is_buffer $inst] || [clock_tree::is_gate $inst]} {
+                set out [clock_tree::output_net $inst]
+                set kind cell
+                if {[string match *htp_clkpad* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_2" &&
+                    $out ne "NULL" && [logical_fanout $out] == 1} {
+                    set kind pad
+                }
+                if {$out ne "NULL"} {
+                    lappend stack [list $out $name]
+                }
+            } else {
+                set kind sink
+            }
+            puts $file [format "%s %s %s %.4f %.4f" $name $kind $parent $slow $fast]
+        }
+    }
+    close $file
+}
+
+set tree  $::env(PATCH_REPORT)/$::env(PATCH_TAG)_clk_tree.txt
+set edits $::env(PATCH_REPORT)/$::env(PATCH_TAG)_clk_edits.txt
+clock_tree::report "patch before"
+dump_clock_tree clk $tree
+lassign $::env(PATCH_CLOCK_WINDOW) window_slow window_fast
+if {[catch {exec $::env(PYTHON_EXE) flow/clock_balance.py $tree $edits --window-slow $window_slow \
+                --window-fast $window_fast} text]} {
+    fail "flow/clock_balance.py: $text"
+}
+puts "PATCH: $text"
+set balance_edits {}
+set file [open $edits r]
+while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    if {![regexp {^(remove) (\S+)$} $line -> kind pin] && ![regexp {^(pad) (\S+) ([0-9]+)$} $line -> kind pin count]} {
+        fail "unparsed edit: $line"
+    }
+    lappend balance_edits [expr {$kind eq "pad" ? [list $kind $pin $count] : [list $kind $pin]}]
+}
+close $file
+puts "PATCH: [llength $balance_edits] clock balance edits"
+
 set violators [electrical_pins]
 set fanout_violators [clock_fanout_pins]
 set drc_nets [violation_nets $::env(PATCH_DRC) $block]
@@ -182,7 +267,8 @@ puts "PATCH: [llength $drc_nets] nets left in violation by the last round's rout
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
 set setup_miss [expr {$setup_before < 0}]
 puts [format "PATCH: setup %.3f ns before the edit" $setup_before]
-if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $setup_miss == 0} {
+if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $setup_miss +
+    [llength $balance_edits] == 0} {
     file copy -force $::env(PATCH_IN) $::env(PATCH_OUT)
 } else {
     set before [dict create]
@@ -194,6 +280,43 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $
     source flow/global_route_pre.tcl
 
     global_route -start_incremental
+
+    # Clock balance edits. A pad taken out hands its loads to its input net,
+    # which is routed again; new pads go next to the pin that they feed.
+    set balance_nets {}
+    set removed 0
+    set added 0
+    foreach edit $balance_edits {
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $edit 1]]]
+        set inst [$iterm getInst]
+        if {[lindex $edit 0] eq "remove"} {
+            if {![string match *htp_clkpad* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} {
+                fail "edit takes out [$inst getName], which is no pad"
+            }
+            set in_net [$iterm getNet]
+            set out_net [clock_tree::output_net $inst]
+            foreach load [$out_net getITerms] {
+                if {[$load getInst] ne $inst} {
+                    $load disconnect
+                    $load connect $in_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out_net
+            lappend balance_nets [$in_net getName]
+            incr removed
+        } else {
+            lassign [clock_tree::iterm_xy $iterm] x y
+            set pin [get_pins [lindex $edit 1]]
+            for {set k 0} {$k < [lindex $edit 2]} {incr k} {
+                set name htp_clkpad_$::env(PATCH_TAG)_$added
+                insert_buffer -buffer_cell sg13g2_buf_2 -net [[$iterm getNet] getName] -load_pins $pin \
+                    -buffer_name $name -net_name ${name}_net -location [list [clock_tree::um $x] [clock_tree::um $y]]
+                incr added
+            }
+        }
+    }
+    puts "PATCH: clock balance took out $removed pads and added $added"
 
     # A driver over its limit gets a sg13g2_buf_8 beside it for all its
     # loads. An input over its limit whose driver was not buffered gets a
@@ -361,6 +484,14 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $
     foreach net [concat $split_nets $drc_nets] {
         dict set dirty [$net getName] $net
     }
+    # A net that took a removed pad's loads may have lost its own driver
+    # pad later in the list, so the nets are found by name.
+    foreach name $balance_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set dirty $name $net
+        }
+    }
     dict for {name net} $dirty {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -423,6 +554,7 @@ if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $
     foreach name [concat [electrical_pins] [clock_fanout_pins]] {
         puts "PATCH after: $name over its limit"
     }
+    clock_tree::report "patch after"
     puts [format "PATCH after setup %.3f ns  hold %.3f ns" \
               [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
