@@ -133,8 +133,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco.odb flow/eco_patch.tcl flow/cloc
 # Each patch round routes only the nets it changes, on placement estimates
 # that can fall short of the routed wire (run r43's trial: +0.110 ns of
 # setup as repaired, -0.287 ns once routed), so a round that patched is
-# followed by another on its own extraction, up to three. The last round
-# fills 5_3_fillcell.odb.
+# followed by another on its own extraction, up to three. The clock tree is
+# balanced in the first two only. The last round fills 5_3_fillcell.odb.
 eco-patch:
 	spef=$(REPORTS)/eco_2_after.spef; [ -f $$spef.slow ] || spef=$(REPORTS)/eco_2_before.spef; \
 	in=$(RESULTS)/5_2_eco.odb; drc=$(REPORTS)/5_2_eco_2_drc.rpt; \
@@ -143,7 +143,8 @@ eco-patch:
 	    log=$(LOGS)/5_2_eco_patch_$$round.log; \
 	    PATCH_IN=$$in PATCH_SPEF=$$spef PATCH_DRC=$$drc PATCH_TAG=patch_$$round PATCH_SDC=$(RESULTS)/5_1_grt.sdc \
 	        PATCH_OUT=$(RESULTS)/5_2_eco_patch_$$round.odb PATCH_FILLED=$(RESULTS)/5_3_fillcell.odb \
-	        PATCH_REPORT=$(REPORTS) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/eco_patch.tcl > $$log 2>&1 || \
+	        PATCH_REPORT=$(REPORTS) PATCH_BALANCE=$$([ $$round -lt 3 ] && echo 1 || echo 0) PYTHON_EXE=$(PYTHON_EXE) \
+	        $(OPENROAD) flow/eco_patch.tcl > $$log 2>&1 || \
 	        { tail -20 $$log; exit 1; }; \
 	    grep '^PATCH' $$log | sed "s/^PATCH/PATCH $$round/"; \
 	    [ -f $(REPORTS)/eco_patch_$${round}_after.spef.slow ] || break; \

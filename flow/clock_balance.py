@@ -189,13 +189,10 @@ def main():
     window = (args.window_slow, args.window_fast)
     ordered = [sorted(values) for values in before]
 
+    within = spread(before[0]) <= window[0] and spread(before[1]) <= window[1]
+    quantiles = [] if within else [step / 100.0 for step in range(5, 96, 5)]
     best = None
-    if spread(before[0]) <= window[0] and spread(before[1]) <= window[1]:
-        best = ((0.0, 0, 0), 0.5, (0.0, 0.0), [], before, 0, 0)
-    for step in range(5, 96, 5):
-        if best is not None and not best[3]:
-            break
-        quantile = step / 100.0
+    for quantile in quantiles:
         target = tuple(ordered[corner][int(quantile * (len(sinks) - 1))] for corner in (0, 1))
         edits, arrival = plan(nodes, root, target, window, args.keep)
         after = [[arrival[sink][corner] for sink in sinks] for corner in (0, 1)]
@@ -206,20 +203,23 @@ def main():
         if best is None or key < best[0]:
             best = (key, quantile, target, edits, after, added, removed)
 
-    key, quantile, target, edits, after, added, removed = best
+    edits = best[3] if best else []
+    spreads = f"spread slow {spread(before[0]):.3f} ns, fast {spread(before[1]):.3f} ns"
+    if within:
+        summary = f"# {len(sinks)} sinks, {spreads}, within the window: no edit"
+    elif not edits:
+        summary = f"# {len(sinks)} sinks, {spreads}, over the window, and no edit brings it closer"
+    else:
+        key, quantile, target, edits, after, added, removed = best
+        summary = (f"# {len(sinks)} sinks, target at the {quantile:.2f} quantile "
+                   f"({target[0]:.3f} / {target[1]:.3f} ns), {added} pads added, {removed} taken out; "
+                   f"spread slow {spread(before[0]):.3f} -> {spread(after[0]):.3f} ns, "
+                   f"fast {spread(before[1]):.3f} -> {spread(after[1]):.3f} ns; "
+                   f"mean slow {sum(before[0]) / len(sinks):.3f} -> {sum(after[0]) / len(sinks):.3f} ns")
     with open(args.edits, "w") as out:
         out.write(f"# written by flow/clock_balance.py from {args.tree}\n")
         for edit in edits:
             out.write(" ".join(str(field) for field in edit) + "\n")
-        if not edits:
-            summary = (f"# {len(sinks)} sinks, spread slow {spread(before[0]):.3f} ns, "
-                       f"fast {spread(before[1]):.3f} ns, within the window: no edit")
-        else:
-            summary = (f"# {len(sinks)} sinks, target at the {quantile:.2f} quantile "
-                       f"({target[0]:.3f} / {target[1]:.3f} ns), {added} pads added, {removed} taken out; "
-                       f"spread slow {spread(before[0]):.3f} -> {spread(after[0]):.3f} ns, "
-                       f"fast {spread(before[1]):.3f} -> {spread(after[1]):.3f} ns; "
-                       f"mean slow {sum(before[0]) / len(sinks):.3f} -> {sum(after[0]) / len(sinks):.3f} ns")
         out.write(summary + "\n")
     print(summary.replace("# ", "clock_balance: ", 1))
 

@@ -16,7 +16,7 @@ proc fail {text} {
 }
 
 foreach name {PATCH_IN PATCH_SPEF PATCH_SDC PATCH_DRC PATCH_TAG PATCH_OUT PATCH_FILLED PATCH_REPORT HOLD_SLACK_MARGIN
-              PATCH_SETUP_SLACK_MARGIN PATCH_CLOCK_WINDOW PYTHON_EXE PDK_ROOT FLOW_HOME} {
+              PATCH_SETUP_SLACK_MARGIN PATCH_CLOCK_WINDOW PATCH_BALANCE PYTHON_EXE PDK_ROOT FLOW_HOME} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -238,12 +238,22 @@ set tree  $::env(PATCH_REPORT)/$::env(PATCH_TAG)_clk_tree.txt
 set edits $::env(PATCH_REPORT)/$::env(PATCH_TAG)_clk_edits.txt
 clock_tree::report "patch before"
 dump_clock_tree clk $tree
-lassign $::env(PATCH_CLOCK_WINDOW) window_slow window_fast
-if {[catch {exec $::env(PYTHON_EXE) flow/clock_balance.py $tree $edits --window-slow $window_slow \
-                --window-fast $window_fast} text]} {
-    fail "flow/clock_balance.py: $text"
+
+# The last round only reads the tree, because no later round would read
+# what its edits did once routed.
+if {$::env(PATCH_BALANCE) eq "1"} {
+    lassign $::env(PATCH_CLOCK_WINDOW) window_slow window_fast
+    if {[catch {exec $::env(PYTHON_EXE) flow/clock_balance.py $tree $edits --window-slow $window_slow \
+                    --window-fast $window_fast} text]} {
+        fail "flow/clock_balance.py: $text"
+    }
+    puts "PATCH: $text"
+} else {
+    set file [open $edits w]
+    puts $file "# last patch round: no clock balance"
+    close $file
+    puts "PATCH: last round, clock tree read only"
 }
-puts "PATCH: $text"
 set balance_edits {}
 set file [open $edits r]
 while {[gets $file line] >= 0} {
@@ -267,8 +277,9 @@ puts "PATCH: [llength $drc_nets] nets left in violation by the last round's rout
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
 set setup_miss [expr {$setup_before < 0}]
 puts [format "PATCH: setup %.3f ns before the edit" $setup_before]
-if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $setup_miss +
-    [llength $balance_edits] == 0} {
+set patched [expr {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $setup_miss +
+                    [llength $balance_edits] > 0}]
+if {!$patched} {
     file copy -force $::env(PATCH_IN) $::env(PATCH_OUT)
 } else {
     set before [dict create]
@@ -533,7 +544,7 @@ exec openroad -no_init -exit $::env(PATCH_REPORT)/eco_$::env(PATCH_TAG)_fill.tcl
 # Patched timing
 # ----------------------------------------------------------------------------
 
-if {[llength $violators] + [llength $fanout_violators] + [llength $drc_nets] + $setup_miss > 0} {
+if {$patched} {
     define_process_corner -ext_model_index 0 X
     set spef $::env(PATCH_REPORT)/eco_$::env(PATCH_TAG)_after.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
