@@ -21,8 +21,9 @@ to R32 cover the clock step of the ECO stage, R33 to R36 the clock
 branch balancing option, and R37 to R43 the revised clock step of the ECO
 stage. Findings R44 to R56 cover the designed clock tree and the gap between
 the two middle lattice rows (section 4), R57 to R71 the tree designed
-down to its leaves (section 5), and R72 onward the tree balanced by
-structure and its routing (section 6).
+down to its leaves (section 5), R72 to R81 the tree balanced by
+structure and its routing (section 6), and R82 onward the clock balance in
+the patch step (section 7).
 
 2. Findings
 ===========
@@ -1677,3 +1678,170 @@ on the open findings as follows; no finding was taken up in the flow
   is what run r43 shows.
 * R63 to R65, R67, R69 and R70 were not re-read on run r43 and stay open as
   stated above.
+
+7. Clock balance in the patch step
+==================================
+
+The change (commit 09c31ba) balances ``clk`` once more in the patch step,
+where only the nets that a round changes are routed again.
+``flow/clock_balance.py`` takes the tree as the timer reads it and, top
+down, shortens late subtrees' pad chains and lengthens early ones towards
+one target, and ``flow/eco_patch.tcl`` applies the edits before its repair
+(HTP specification, section 9.2).
+
+The review read the requirements, sections 8.1 to 9.2 of the HTP
+specification, findings R57 to R71, the changed files and the balance
+procedures of the clock tree script. It worked through trial t45 (run r44's
+ECO database, three patch rounds) on its logs, tree dumps, edit files and
+skew reports, and on the partial sign-off of its final database (timing,
+clocks, electrical and power, all passed). Read-only OpenROAD sessions
+listed the wires, connections, cells and places of the ECO database and of
+the three patch databases, and compared net capacitance between the ECO
+stage's and the first round's extractions. The scan links were traced from
+the final netlist, and the balance script was run on a small hand-written
+tree. The flow's targets, a new patch round, a separate timing analysis,
+LVS, DRC, antenna and IR checks were not run. Why the router rerouted the
+net of R83, and what raised the third round's reading from 0.230 to 0.255
+ns, were not traced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case or concern
+     - Fix or recommendation
+     - Covered by
+   * - R82
+     - serious
+     - A round whose only work is clock balance is never measured. The
+       extraction and the readings at the end of the patch script run only
+       when a pin, fanout, router or setup miss was patched, so a round
+       that only balances writes no extraction, the round loop stops, and
+       its edits go to fill unread. In trial t45 every round also had a
+       setup miss (-0.666, -0.403 and -0.132 ns), so the path was not
+       taken. The last round has the same gap in any case: the third
+       round read 0.240 ns against the 0.24 ns window, on the extraction
+       read 3% heavier, made no edit, and read 0.255 ns (slow, derated)
+       after its route. Had it read 0.241 ns, it would have balanced with
+       nothing after it to read the result.
+     - Count balance edits among the patches that call for an extraction,
+       and balance only in a round that another round follows.
+     - commit 05b5e63; clock-budget check
+   * - R83
+     - serious
+     - Routes that the patch does not change are not all kept. In the
+       first round the router changed the wires of 119 nets whose cells
+       and connections had not changed, five of them clock nets. The
+       output of ``htp_clk_open_l2_12527401`` (``sg13g2_buf_16``, 1,840
+       of the 5,746 sinks below it) went from 1,723.9 um of wire (245.9 um
+       on Metal3) to 1,291.2 um (21.0 um), and from 0.348 to 0.257 pF at
+       slow. The designed nodes below it arrived up to 0.177 ns earlier
+       at slow than predicted. Without those sinks the first round's
+       result reads 0.270 ns instead of 0.426 ns, so this one net makes
+       three quarters of the round's miss against its prediction of 0.218
+       ns. The second round then took out 7 of the first round's 55 pads.
+     - Record each clock net's wire before the route and report every
+       clock net off the routing list whose wire changed. Try holding the
+       unchanged clock nets' wires through the router and measure whether
+       it honours that.
+     - the next round's tree dump; a wire comparison in the step
+   * - R84
+     - major
+     - The pad delay is one figure where the tree shows that it follows
+       the pad's place. New pads go on the pin that they feed, so a pad in
+       front of a node with no pad above it sits at the far end of its
+       driver's net and takes that net's slew. The first round's tree
+       holds 439 pads after a designed cell, with a median of 0.160 ns at
+       slow and 0.054 ns at fast, and 682 pads after a pad at 0.109 and
+       0.042 ns, where the script takes 0.103 and 0.045 ns for every new
+       pad. A pad on the clock pin of
+       ``u_config_regs/input_curve[1].knot_register[18].value[7]`` took
+       0.166 ns. Legalization also moved new pads by up to 54 um. Pads
+       taken out, whose delay is measured, missed by -0.015 to +0.033 ns.
+     - Take a new pad's delay from the dumped tree (the median of the
+       pads in the same position), or time it from the Liberty with the
+       dumped input slew, and place new pads on the driver's side.
+     - a table of predicted against read shifts from the next round's dump
+   * - R85
+     - major
+     - The target scan stops at the first quantile that gives no edit and
+       then reports the tree as within its window. On a hand-written tree
+       of 10 sinks at 3.000 / 1.000 ns and 3 at 3.500 / 1.200 ns under
+       two cells without pads, the script printed "within the window: no
+       edit" for 0.500 ns of spread and exited 0, where the late target
+       gives one edit of 5 pads and 0.015 ns.
+     - Scan every quantile unless the tree is within its window, and say
+       so only then.
+     - commit 05b5e63; the hand-written tree
+   * - R86
+     - minor
+     - Nothing checks clock slew after the balance edits. The patch's
+       electrical list is taken before them, and the Liberty's default
+       transition limit (2.507 ns) never binds a clock pin. A pad taken
+       out moves its load onto its input net, often driven by another
+       ``sg13g2_buf_2``: the three pads taken out in front of
+       ``htp_clk_open_feed_12587407`` (``sg13g2_buf_8``) left it on
+       ``htp_clkpad_eco_2_3049165``. No pin was over its limit after any
+       round, and sign-off's clock slew at typical is 107.5 ps in run r44.
+     - Take the electrical list after the balance edits and hold the
+       changed clock nets to the 0.2 ns slew rule of section 8.1 before
+       routing.
+     - sign-off clock slew check
+   * - R87
+     - minor
+     - Pads on single registers part scan neighbours on one leaf. The
+       descent does not stop at the leaf drivers, and the second round put
+       8 pads on single registers of three leaves in
+       ``u_config_regs/input_curve[1]``. Of the 13 scan links that touch
+       them, 4 went from about zero to +0.048 to +0.052 ns of later capture
+       at fast. The step's hold repair added 3 and then 4 hold buffers, all
+       on data pins, and sign-off's worst hold at fast is +0.0529 ns
+       (``u_tetra_interp/base[15]`` to ``product_base[15]``), so every scan
+       link keeps more.
+     - Stop the descent at the leaf drivers and prefer one pad above a
+       gate to pads on several of its leaves.
+     - sign-off hold at fast in both modes
+   * - R88
+     - minor
+     - The first description of the step in sections 8.1 and 9.2 of the
+       HTP specification said that every unchanged route stays (R83), that
+       the model misses what routing does to the edited drivers' nets
+       (the main miss was an unedited net), and that the third round found
+       the tree within its window, leaving out that round's own reading of
+       0.255 ns after its route.
+     - State the figures as read.
+     - this document; HTP specification, section 9.2
+   * - none
+     - none
+     - SRAM paths (R59). The 9 ``A_CLK`` pins part from their launching
+       registers at ``htp_clk_open_l4_12597408``, 0.339 ns from the port.
+       The latest launching register behind ``lattice_b1_lo``'s
+       ``A_ADDR`` stood 0.403 ns after the earliest lattice SRAM clock at
+       slow before the step and 0.112 ns after it at the end, so the
+       balance drew them together. Split gates: the spread inside each
+       gate's subtree is 0.06 ns or less at the end. ``ring_clk``
+       crossings: their bounds take no clock latency, so ``clk`` arrivals
+       do not enter them. Routing list: every pin of every clock net is
+       touched by its net's wire in the final database (a box overlap, not
+       LVS), and the nets of every kind of edit, including a pad taken out
+       after its driver pad, are routed again.
+     - None needed.
+     - sign-off timing, crossings and LVS checks
+
+R59 and R60 stay open. The balance drew the SRAM clocks and their
+registers together, but the SRAM branch still parts near the root, and the
+scan links of R87 moved towards later capture. R66 and R68 are closed for
+the final tree: the ECO rounds' pads still move when those rounds route
+every net again, but the patch step now reads the routed result and
+balances it where only the changed nets are routed, and the final ``clk``
+spread is within the budget at every corner (record r45). R63 to R65, R67,
+R69 and R70 were not re-read and stay open as stated in section 6.
+
+After the review, commit 05b5e63 took up R82 and R85: a round whose only
+work is clock balance is extracted and followed by another, the last round
+reads the tree without balancing, and the target scan runs over every
+quantile unless the tree is within its window, where the hand-written tree
+now gets its edit of 5 pads. On run r45's tree dumps the script writes the
+same edits as the released step. R83, R84, R86 and R87 stay open.

@@ -18,15 +18,13 @@ macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
 Every figure in these notes names the flow run and commit that produced it.
-Release 1.3 comes from runs r43 and r44: run r43, one clean-checkout ``make
-signoff`` of commit 64b328d, built the block from the RTL to GDS, and run
-r44 remade its patch step and everything after it with commit 8844b06, in
-the same build folder, wrote the views and ran sign-off (record r43).
-Release 1.3 changed only the clock tree, the flow's constraints and the
-ECO and patch steps, and kept the outline, the pins, the floorplan and the
-supply straps of release 1.1. Where these notes give run r28's or run
-r39's figures for those, they hold for run r44, whose abstract equals
-release 1.0's. The main figures are listed below.
+Release 1.3 comes from run r45, one clean-checkout ``make signoff`` of
+commit 09c31ba, which built the block from the RTL to GDS, wrote the views
+and ran sign-off (record r45). Release 1.3 changed only the clock tree,
+the flow's constraints and the ECO and patch steps, and kept the outline,
+the pins, the floorplan and the supply straps of release 1.1. Where these
+notes give run r28's or run r39's figures for those, they hold for run
+r45, whose abstract equals release 1.0's. The main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
@@ -35,22 +33,22 @@ Outline                     1,823 x 1,216 um                r39, commit 86d4516
 Logic cells, synthesized    46,773                          r39, commit 86d4516
 Flip-flops                  6,219, all scanned              r39, commit 86d4516
 Clock gates                 96 ``sg13g2_slgcp_1``           r39, commit 86d4516
-Standard-cell area, final   850,046 um2, fill excluded      r44, commit 8844b06
+Standard-cell area, final   850,460 um2, fill excluded      r45, commit 09c31ba
 Macro area                  901,705 um2                     r39, commit 86d4516
-Power, workload             21.89 mW at the typical corner  r44, commit 8844b06
-Sign-off verdict            SIGNOFF PASS (release)          r44, commit 8844b06
+Power, workload             21.91 mW at the typical corner  r45, commit 09c31ba
+Sign-off verdict            SIGNOFF PASS (release)          r45, commit 09c31ba
 ==========================  ==============================  =====================
 
-The recording run of run r44 passed every check but the rebuilt check,
-which compares the new views with release 1.2's: routing, antenna, DRC,
-LVS, IR drop, power, the clock checks, the electrical limits, and setup and
-hold at every corner in both modes (worst setup +0.247 ns at the slow
-corner, worst hold +0.033 ns at the fast corner). The release run on the same
-build passed every check (32). The skew of ``clk`` is over the
-budget of the HTP specification (section 8.2), which sign-off does not
-judge, and setup and hold are met with that skew. The views committed
-under ``views/`` are run r44's. Release 1.2 (run r39, commit 3dc7f70)
-stays buildable from its commit.
+The recording run of run r45 passed every check but the rebuilt check,
+which compares the new views with the committed ones: routing, antenna,
+DRC, LVS, IR drop, power, the clock checks, the electrical limits, and
+setup and hold at every corner in both modes (worst setup +0.270 ns at the
+slow corner, worst hold +0.053 ns at the fast corner). The release run on
+the same build passed every check (32). The skew of both clocks is
+within the budget of the HTP specification (section 8.2). The views
+committed under ``views/`` are run r45's. Release 1.2 (run r39, commit
+3dc7f70) and release 1.3's first cut (run r44, commit 55ac525) stay
+buildable from their commits.
 
 2. Views
 ========
@@ -177,18 +175,18 @@ at 1.2 V, from the chip's supply to any cell of the block. The drop of the
 chip's grid up to the feed points and the drop of the block from the feed
 points to its cells add, so the chip's grid may use only what the block
 leaves. Sign-off measures the block's share with ideal supplies at the feed
-points of section 4.2. The shares of run r44 are listed below.
+points of section 4.2. The shares of run r45 are listed below.
 
 =====  ================  ===========  ========================  ===================
 Rail   Block drop        Share of 3%  Left for the chip's grid  Run
 =====  ================  ===========  ========================  ===================
-VDD    0.91 mV (0.076%)  2.5%         35.1 mV (2.924%)          r44, commit 8844b06
-VSS    1.09 mV (0.091%)  3.0%         34.9 mV (2.909%)          r44, commit 8844b06
+VDD    0.91 mV (0.076%)  2.5%         35.1 mV (2.924%)          r45, commit 09c31ba
+VSS    1.07 mV (0.089%)  3.0%         34.9 mV (2.911%)          r45, commit 09c31ba
 =====  ================  ===========  ========================  ===================
 
 The block's drop was computed from its average power over the whole
-workload run of the testbench (21.89 mW at the typical corner, 18.2 mA, in
-run r44). Pixels flow during 23% of that run, and the rest is reset,
+workload run of the testbench (21.91 mW at the typical corner, 18.3 mA, in
+run r45). Pixels flow during 23% of that run, and the rest is reset,
 enumeration and the configuration and lattice load over the ring. The drop
 during a sustained pixel stream is therefore larger and has not been
 computed, so the chip's grid should not be planned on the whole remainder.
@@ -213,7 +211,7 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delays of run r44 (commit 8844b06) are listed below, in ns
+The insertion delays of run r45 (commit 09c31ba) are listed below, in ns
 from the clock pin to the register clock pins. The model columns are the
 shortest and longest clock tree paths of the timing models (rising edge,
 ``scripts/model_arcs.py``), with an ideal transition at the pin, and are
@@ -227,26 +225,26 @@ database at each run.
 ============  ======  =========  =========  =============  =============
 Clock         Corner  Model min  Model max  Registers min  Registers max
 ============  ======  =========  =========  =============  =============
-``clk``       slow    3.050      3.674      3.152          3.719
-``clk``       typ     1.884      2.316      1.992          2.423
-``clk``       fast    1.241      1.538      1.339          1.668
+``clk``       slow    3.143      3.386      3.233          3.440
+``clk``       typ     1.973      2.087      2.080          2.194
+``clk``       fast    1.282      1.388      1.393          1.495
 ``ring_clk``  slow    1.754      1.920      1.826          1.977
 ``ring_clk``  typ     1.096      1.177      1.163          1.243
 ``ring_clk``  fast    0.721      0.766      0.778          0.827
 ============  ======  =========  =========  =============  =============
 
-The nine macro clock pins arrive between 3.263 and 3.381 ns at the slow
-corner, 2.070 and 2.131 ns at the typical corner and 1.413 and 1.445 ns at
-the fast corner (run r44). The spread of ``clk`` over all its registers and
-macros (0.567 ns at slow, 0.431 at typical, 0.330 at fast) is over the
-specification's skew budget, and wider than release 1.2's (0.355 / 0.234 /
-0.166 ns), so a chip path between a copy's registers and another block's
-must be timed with these arrivals rather than with one insertion delay. The
-mean insertion delay of ``clk`` is 3.521 / 2.177 / 1.425 ns at slow /
+The nine macro clock pins arrive between 3.312 and 3.380 ns at the slow
+corner, 2.098 and 2.137 ns at the typical corner and 1.419 and 1.461 ns at
+the fast corner (run r45). The spread of ``clk`` over all its registers and
+macros (0.207 ns at slow, 0.114 at typical, 0.102 at fast) is within the
+specification's skew budget, against release 1.2's 0.355 / 0.234 / 0.166
+ns. A chip path between a copy's registers and another block's should
+still be timed with these arrivals rather than with one insertion delay.
+The mean insertion delay of ``clk`` is 3.452 / 2.125 / 1.384 ns at slow /
 typical / fast, and of ``ring_clk`` 1.957 / 1.196 / 0.775 ns (sign-off's
-figures of run r44), against release 1.2's 3.608 / 2.215 / 1.448 and
+figures of run r45), against release 1.2's 3.608 / 2.215 / 1.448 and
 1.894 / 1.165 / 0.767 ns (HTP specification, section 8.1). The tree draws
-5.32 mW of the block's 21.89 mW on the workload, against 7.01 of 23.63 mW
+5.33 mW of the block's 21.91 mW on the workload, against 7.01 of 23.63 mW
 in release 1.2.
 
 6. Port timing
@@ -284,7 +282,7 @@ assertion is asynchronous.
 6.2 Boundary timing of the models
 ---------------------------------
 
-The arcs of release 1.3's timing models (run r44, commit 8844b06) are
+The arcs of release 1.3's timing models (run r45, commit 09c31ba) are
 summarized below, in ns relative to the block's clock pin, with outputs at
 a 20 fF load, as ``scripts/model_arcs.py`` reads them from ``views/``.
 Setup and hold are the largest over the ports of each row, and
@@ -293,12 +291,12 @@ clock-to-output is given as the smallest and largest.
 =================  ===============  ============  ============  ============
 Ports              Arc              Slow          Typical       Fast
 =================  ===============  ============  ============  ============
-``rgb_*`` inputs   setup            -2.421        -1.535        -1.040
-``rgb_*`` inputs   hold             2.583         1.630         1.088
-``rgb_ready``      clock to output  4.10 to 4.12  2.57 to 2.59  1.72 to 1.73
+``rgb_*`` inputs   setup            -2.190        -1.356        -0.901
+``rgb_*`` inputs   hold             2.352         1.452         0.949
+``rgb_ready``      clock to output  3.86 to 3.88  2.39 to 2.41  1.58 to 1.59
 ``dot_*`` outputs  clock to output  3.86 to 4.48  2.39 to 2.75  1.57 to 1.77
-``dot_ready``      setup            0.956         0.486         0.235
-``dot_ready``      hold             2.117         1.313         0.866
+``dot_ready``      setup            0.963         0.490         0.238
+``dot_ready``      hold             2.115         1.312         0.866
 ``ring_in_*``      setup            -0.764        -0.467        -0.311
 ``ring_in_*``      hold             0.938         0.569         0.365
 ``ring_out_*``     clock to output  2.43 to 2.75  1.50 to 1.69  0.99 to 1.09
@@ -313,8 +311,8 @@ clock-to-output of ``scan_out[*]`` and setup of ``rst_n`` and
 A chip that brings the clock edge to the block's clock pin at one time,
 with the port delays inside the budgets of section 6.1, leaves the margins
 below on these arcs, in ns at slow / typical / fast. The budgets count from
-the mean arrival at the registers (``clk`` 3.521 / 2.177 / 1.425 ns,
-``ring_clk`` 1.957 / 1.196 / 0.775 ns, sign-off's figures of run r44), so
+the mean arrival at the registers (``clk`` 3.452 / 2.125 / 1.384 ns,
+``ring_clk`` 1.957 / 1.196 / 0.775 ns, sign-off's figures of run r45), so
 an input arrives at the pin between that arrival and that arrival plus its
 budget, and an output must leave the pin before the next edge at the
 registers less its budget. Input setup is the period less the model's
@@ -326,17 +324,17 @@ smallest clock-to-output past the mean arrival.
 =================  ======  ==========================  =======================
 Ports              Budget  Setup margin                Hold margin
 =================  ======  ==========================  =======================
-``rgb_*`` inputs   4.4     4.208 / 4.666 / 4.923       0.938 / 0.547 / 0.337
-``dot_ready``      3.9     1.331 / 3.145 / 4.148       1.404 / 0.864 / 0.559
+``rgb_*`` inputs   4.4     4.046 / 4.539 / 4.825       1.100 / 0.673 / 0.435
+``dot_ready``      3.9     1.393 / 3.193 / 4.186       1.337 / 0.813 / 0.518
 ``ring_in_*``      8.0     10.807 / 11.271 / 11.536    1.020 / 0.627 / 0.410
-``rgb_ready``      4.4     4.711 / 4.896 / 5.004       0.577 / 0.397 / 0.296
-``dot_*`` outputs  3.9     4.849 / 5.237 / 5.463       0.338 / 0.213 / 0.149
+``rgb_ready``      4.4     4.876 / 5.024 / 5.103       0.411 / 0.269 / 0.197
+``dot_*`` outputs  3.9     4.783 / 5.187 / 5.423       0.406 / 0.265 / 0.190
 ``ring_out_*``     8.0     11.203 / 11.510 / 11.683    0.476 / 0.304 / 0.213
 =================  ======  ==========================  =======================
 
 Every margin is positive, so the models agree with the budgets that
 sign-off holds inside the block. The margins are printed by
-``scripts/model_arcs.py views --arrivals 3.521,2.177,1.425
+``scripts/model_arcs.py views --arrivals 3.452,2.125,1.384
 1.957,1.196,0.775``, which reads the periods and budgets from
 ``constraints/htp_func.sdc``; on release 1.2's models and arrivals it gave
 the hand-computed margins of that release to within 0.005 ns (the hand
@@ -450,11 +448,12 @@ lattice macros fill the west of the core above a 259 um band of cells, and
 the error buffer sits in its north-east corner. Their places are given in
 the HTP memory map, section 2. Every two macros stand at least 7.56 um
 apart, so the kit's spacing rules hold between the SRAM layouts, and the
-kit's decks found no marker in or between them (runs r34, r39 and r44). Their halos lie inside the core and ask
+kit's decks found no marker in or between them (runs r34, r39, r44 and
+r45). Their halos lie inside the core and ask
 nothing of the chip.
 
 The routed block also uses the margin between core and die edge. The least
-distances from each die edge in run r44 (commit 8844b06) are listed below.
+distances from each die edge in run r45 (commit 09c31ba) are listed below.
 The wire column was measured by ``scripts/edge_clearance.tcl`` on the final
 database and counts the wire segments and via enclosures of every signal
 net on Metal2 to Metal5, apart from the nets that join a block pin. The GDS
@@ -466,7 +465,7 @@ Edge   Wire (um)   Layer   Net                                     GDS (um)
 =====  ==========  ======  ======================================  ================
 South   3.215      Metal4  ``u_tetra_interp/net8681``              22.460 (Metal1)
 East   18.055      Metal3  ``net1245``                             19.830 (NWell)
-West    2.255      Metal3  ``u_lattice_banks/bank_word[117]``      19.920 (NWell)
+West    2.255      Metal3  ``coordinate_red[6]``                   19.920 (NWell)
 North  15.915      Metal2  ``u_ring_node/net8312``                 21.300 (Metal1)
 =====  ==========  ======  ======================================  ================
 
@@ -499,8 +498,8 @@ the matrix size, so every copy continues its neighbour's matrix with a
 column phase of 0.
 
 The ring between two copies is a path from one copy's ``ring_out_*`` to the
-next copy's ``ring_in_*``. With release 1.3's models (run r44, commit
-8844b06, section 6.2) at a 20 fF load it takes at most 2.75 ns of
+next copy's ``ring_in_*``. With release 1.3's models (run r45, commit
+09c31ba, section 6.2) at a 20 fF load it takes at most 2.75 ns of
 clock-to-output and -0.764 ns of setup at the slow corner, which leaves
 18.01 ns of the 20 ns period for the wire and the clock skew between the
 copies. At the fast corner the shortest clock-to-output (0.99 ns) exceeds

@@ -718,6 +718,8 @@ parasitics than the last:
   repair, in up to five rounds, each routed incrementally
 * each ECO round, on the extraction of the routed block before its repair,
   in two passes
+* the patch step, on the extraction of the routed block, where pads are
+  also taken out and only the changed nets are routed again (section 9.2)
 
 A later round or pass pads towards its step's first target at most, so that
 a branch that overshot pulls no other up. A load may be padded past the
@@ -766,6 +768,16 @@ Run r44 (commit 8844b06), release 1.3's closing run, remade only the patch
 step onward on run r43's build and kept its tree: ``clk`` spreads over
 0.567 / 0.431 / 0.330 ns with a mean arrival of 3.521 / 2.177 / 1.425 ns,
 and the clock network draws 5.32 mW (record r43, section 5).
+
+The ECO rounds' pads did not hold the balance, because each round routes
+every clock net again after padding. The patch step keeps every route that
+it does not change, so it balances ``clk`` there once more, both ways: it
+takes pads out of the late subtrees as well as adding them in front of the
+early ones (section 9.2). On run r44's ECO database (trial t45) two rounds
+took ``clk`` from 0.658 to 0.230 ns of spread in the flow's derated
+reading at slow, with 99 pads added and 63 taken out, and the clock-skew
+script read 0.207 / 0.114 / 0.102 ns on the final database, within the
+budget of section 8.2 at every corner (record r45).
 
 The ECO stage on the routed block repairs the tree's last slow pins, SRAM
 clock pins included. A ``sg13g2_buf_4`` leaf whose sinks see 0.2 ns or more
@@ -943,6 +955,36 @@ extraction, up to three rounds, and the last one fills the block. On run
 r43's database the first round repaired to +0.110 ns and read -0.287 ns
 routed (a changed cell on a 757 um net), and the second read +0.039 ns
 (record r43, section 4).
+
+The ECO rounds' last pads are placed and timed on placement estimates and
+then routed with every other net, so the tree's final spread is the
+reroute's rather than the balance's (run r43: 0.299 ns of ``clk`` spread as
+the first round padded, 0.705 ns once routed, derated at slow). Before its
+repair, each patch round therefore balances ``clk`` on the extraction that
+it reads, and routes only the nets that it changes. The tree as the
+timer reads it, the latest arrival at each clock input at slow and the
+earliest at fast, goes to ``flow/clock_balance.py``. Going down from the
+root, each chain of pads between two designed nodes of the tree gets the
+number of pads that brings the middle of its subtree's arrival range
+closest to one target at both corners, each error taken over its corner's
+window (``PATCH_CLOCK_WINDOW``, 0.24 ns at slow and 0.11 ns at fast,
+derated). A chain is shortened by taking out the pads nearest its load and
+lengthened by new pads in front of that load, and it is left as it is
+unless its error falls by a tenth of a window. The target is the quantile
+of the sinks' arrivals that leaves the narrowest spread, then the fewest
+pads. A pad taken out hands its loads to its input net, which is routed
+again with the new pads' nets. A tree within the window at both corners
+gets no edit, and ``ring_clk``, within its budget, is left as it is.
+
+The prediction is rough, so a round's result is read on the next round's
+extraction. The router also changes the wires of some nets that the patch
+did not touch, and a new pad's delay follows its place (design review,
+findings R83 and R84). In trial t45 the first round predicted 0.218 ns and
+read 0.424 ns once routed, three quarters of the miss on one unchanged net
+above 1,840 sinks that the router shortened. The second read 0.230 ns. The
+third round read 0.240 ns on its extraction, made no balance edit, and
+read 0.255 ns after its own route (slow, derated). The clock-skew script
+read 0.207 / 0.114 / 0.102 ns on the final database (record r45).
 
 Repair leaves clock nets alone, so the patch step looks at clock drivers
 over the fanout limit itself. The timer counts antenna diodes as loads of
