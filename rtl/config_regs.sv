@@ -7,6 +7,7 @@ module config_regs #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        memory_rst_n,
     input  logic        scan_en,
 
     // requests and responses through ring_bridge
@@ -26,6 +27,7 @@ module config_regs #(
     input  logic        marker_error,
     input  logic        pipe_idle,
     output logic        macro_claim,
+    output logic        macro_owned,
 
     // macro ports
     output logic        lattice_access,
@@ -445,9 +447,13 @@ module config_regs #(
         end
     end
 
-    // macro ports
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Macro ports. These registers reach the macro pins, so they take the
+    // copy of the reset that asserts at an edge. macro_owned marks the cycles
+    // from the access to the end of the claim, in which the error buffer
+    // gives its port to the ring. A claim refused at CHECK never owns it.
+    always_ff @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
+            macro_owned        <= 1'b0;
             lattice_access     <= 1'b0;
             lattice_write      <= 1'b0;
             lattice_node       <= '0;
@@ -455,6 +461,7 @@ module config_regs #(
             ebuf_write         <= 1'b0;
             ebuf_word          <= '0;
         end else begin
+            macro_owned    <= state_next == STATE_ACCESS || state_next == STATE_CAPTURE || state_next == STATE_RESPOND;
             lattice_access <= enter_access && !operation_ebuf;
             ebuf_access    <= enter_access && operation_ebuf;
             if (enter_access && !operation_ebuf) begin
@@ -485,16 +492,16 @@ module config_regs #(
         .gated_clk   (ebuf_data_clk)
     );
 
-    always_ff @(posedge lattice_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge lattice_data_clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
             lattice_write_data <= '0;
         end else begin
             lattice_write_data <= {head_data, word_byte[2], word_byte[1], word_byte[0]};
         end
     end
 
-    always_ff @(posedge ebuf_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge ebuf_data_clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
             ebuf_write_data <= '0;
         end else begin
             ebuf_write_data <= {head_data, word_byte[6], word_byte[5], word_byte[4], word_byte[3], word_byte[2], word_byte[1], word_byte[0]};

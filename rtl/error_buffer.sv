@@ -21,7 +21,7 @@ module error_buffer (
     input  logic [23:0] sum_share3,
     input  logic        lane_busy,
 
-    input  logic        macro_claim,
+    input  logic        macro_owned,
     input  logic        ebuf_access,
     input  logic        ebuf_write,
     input  logic [9:0]  ebuf_word,
@@ -46,12 +46,15 @@ module error_buffer (
     logic [63:0] macro_write_data;
     logic [63:0] macro_read_data;
 
-    // The ring owns the port while macro_claim is high. Otherwise even and
-    // odd cycles alternate between the read-ahead and the write-behind.
-    assign macro_enable     = macro_claim ? ebuf_access : (read_issue | write_issue);
-    assign macro_write      = macro_claim ? ebuf_write : write_issue;
-    assign macro_address    = macro_claim ? ebuf_word : (read_slot ? read_word[9:0] : write_word);
-    assign macro_write_data = macro_claim ? ebuf_write_data : write_data;
+    // The ring owns the port only from its access to the end of its claim,
+    // since a claim that CHECK refuses must leave a line in flight alone.
+    // Otherwise even and odd cycles alternate between the read-ahead and the
+    // write-behind. Every register of this unit reaches the port, so rst_n
+    // is the copy of the reset that asserts at an edge.
+    assign macro_enable     = macro_owned ? ebuf_access : (read_issue | write_issue);
+    assign macro_write      = macro_owned ? ebuf_write : write_issue;
+    assign macro_address    = macro_owned ? ebuf_word : (read_slot ? read_word[9:0] : write_word);
+    assign macro_write_data = macro_owned ? ebuf_write_data : write_data;
 
     htp_sram_1024x64 error_buffer (
         .clk        (clk),
@@ -64,7 +67,7 @@ module error_buffer (
     );
 
     // A ring read lands in queue entry 0 at the edge after its access. The
-    // claim has emptied the queue, and the read-ahead fetches again once the
+    // access has emptied the queue, and the read-ahead fetches again once the
     // claim ends.
     logic       ring_capture;
     logic [1:0] ring_entry;
@@ -75,7 +78,7 @@ module error_buffer (
             ring_capture <= 1'b0;
         end else begin
             read_slot    <= ~read_slot;
-            ring_capture <= macro_claim & ebuf_access & ~ebuf_write;
+            ring_capture <= macro_owned & ebuf_access & ~ebuf_write;
         end
     end
 
@@ -158,7 +161,7 @@ module error_buffer (
     // word past its end, and no read slot is left to fetch the next line's
     // first word in time. The queue holds words 1 onward of the line at the
     // threshold stage, at most two including a read in flight. A line end
-    // drops the rest of the line, and a ring claim drops everything, so the
+    // drops the rest of the line, and a ring access drops everything, so the
     // words are fetched again once the ring has finished.
     logic [63:0] head_word;
     logic [63:0] queue_word [2];
@@ -179,11 +182,11 @@ module error_buffer (
     assign queue_after = line_end ? 2'd0 : queue_count - {1'b0, queue_pop};
     assign fetch_more  = line_end ? (column >= 11'd15) : (fetch_word < budget);
     assign read_word   = line_end ? 11'd1 : fetch_word;
-    assign read_issue  = read_slot & ~macro_claim & fetch_more & (queue_after != 2'd2);
+    assign read_issue  = read_slot & ~macro_owned & fetch_more & (queue_after != 2'd2);
 
     always_comb begin
         queue_head_d = queue_head;
-        if (macro_claim || line_end) begin
+        if (macro_owned || line_end) begin
             queue_head_d = queue_fill;
         end else if (queue_pop) begin
             queue_head_d = ~queue_head;
@@ -198,7 +201,7 @@ module error_buffer (
             queue_fill   <= 1'b0;
             read_pending <= 1'b0;
             read_target  <= 1'b0;
-        end else if (macro_claim) begin
+        end else if (macro_owned) begin
             fetch_word   <= 11'd1;
             queue_count  <= '0;
             queue_head   <= queue_head_d;
@@ -357,7 +360,7 @@ module error_buffer (
     logic        pending_head;
     logic        pending_fill;
 
-    assign write_issue = ~read_slot & ~macro_claim & (pending_count != 2'd0);
+    assign write_issue = ~read_slot & ~macro_owned & (pending_count != 2'd0);
     assign write_word  = pending_word[pending_head];
     assign write_data  = pending_data[pending_head];
 
@@ -422,7 +425,7 @@ module error_buffer (
         end else begin
             head_load <= push & (sum_column[10:1] == 10'd0);
             head_slot <= pending_fill;
-            head_ring <= macro_claim & ebuf_access & ebuf_write & (ebuf_word == 10'd0);
+            head_ring <= macro_owned & ebuf_access & ebuf_write & (ebuf_word == 10'd0);
         end
     end
 

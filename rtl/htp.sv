@@ -40,20 +40,23 @@ module htp #(
     // ------------------------------------------------------------------------
 
     logic pixel_rst_n;
+    logic memory_rst_n;
     logic ring_domain_rst_n;
 
     htp_reset_sync u_pixel_reset_sync (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (pixel_rst_n)
+        .clk              (clk),
+        .rst_n_in         (rst_n),
+        .scan_mode        (scan_mode),
+        .rst_n_out        (pixel_rst_n),
+        .memory_rst_n_out (memory_rst_n)
     );
 
     htp_reset_sync u_ring_reset_sync (
-        .clk       (ring_clk),
-        .rst_n_in  (ring_rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (ring_domain_rst_n)
+        .clk              (ring_clk),
+        .rst_n_in         (ring_rst_n),
+        .scan_mode        (scan_mode),
+        .rst_n_out        (ring_domain_rst_n),
+        .memory_rst_n_out ()
     );
 
     // Chains are stitched in the layout, so the RTL drives the outputs low.
@@ -103,6 +106,7 @@ module htp #(
     // ------------------------------------------------------------------------
 
     logic        macro_claim;
+    logic        macro_owned;
     logic        line_open;
     logic        ingress_empty;
     logic        marker_error;
@@ -148,54 +152,57 @@ module htp #(
     logic [7:0] coordinate_blue;
 
     tone_curve u_curve_red (
-        .clk       (clk),
-        .rst_n     (pixel_rst_n),
-        .scan_en   (scan_en),
-        .knots     (input_knots[0*264 +: 264]),
-        .in_valid  (pixel_valid),
-        .in_sol    (pixel_sol),
-        .in_eol    (pixel_eol),
-        .in_sop    (pixel_sop),
-        .in_value  (pixel_data[23:16]),
-        .out_valid (coordinate_valid),
-        .out_sol   (coordinate_sol),
-        .out_eol   (coordinate_eol),
-        .out_sop   (coordinate_sop),
-        .out_value (coordinate_red)
+        .clk          (clk),
+        .rst_n        (pixel_rst_n),
+        .output_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .knots        (input_knots[0*264 +: 264]),
+        .in_valid     (pixel_valid),
+        .in_sol       (pixel_sol),
+        .in_eol       (pixel_eol),
+        .in_sop       (pixel_sop),
+        .in_value     (pixel_data[23:16]),
+        .out_valid    (coordinate_valid),
+        .out_sol      (coordinate_sol),
+        .out_eol      (coordinate_eol),
+        .out_sop      (coordinate_sop),
+        .out_value    (coordinate_red)
     );
 
     tone_curve u_curve_green (
-        .clk       (clk),
-        .rst_n     (pixel_rst_n),
-        .scan_en   (scan_en),
-        .knots     (input_knots[1*264 +: 264]),
-        .in_valid  (pixel_valid),
-        .in_sol    (1'b0),
-        .in_eol    (1'b0),
-        .in_sop    (1'b0),
-        .in_value  (pixel_data[15:8]),
-        .out_valid (),
-        .out_sol   (),
-        .out_eol   (),
-        .out_sop   (),
-        .out_value (coordinate_green)
+        .clk          (clk),
+        .rst_n        (pixel_rst_n),
+        .output_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .knots        (input_knots[1*264 +: 264]),
+        .in_valid     (pixel_valid),
+        .in_sol       (1'b0),
+        .in_eol       (1'b0),
+        .in_sop       (1'b0),
+        .in_value     (pixel_data[15:8]),
+        .out_valid    (),
+        .out_sol      (),
+        .out_eol      (),
+        .out_sop      (),
+        .out_value    (coordinate_green)
     );
 
     tone_curve u_curve_blue (
-        .clk       (clk),
-        .rst_n     (pixel_rst_n),
-        .scan_en   (scan_en),
-        .knots     (input_knots[2*264 +: 264]),
-        .in_valid  (pixel_valid),
-        .in_sol    (1'b0),
-        .in_eol    (1'b0),
-        .in_sop    (1'b0),
-        .in_value  (pixel_data[7:0]),
-        .out_valid (),
-        .out_sol   (),
-        .out_eol   (),
-        .out_sop   (),
-        .out_value (coordinate_blue)
+        .clk          (clk),
+        .rst_n        (pixel_rst_n),
+        .output_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .knots        (input_knots[2*264 +: 264]),
+        .in_valid     (pixel_valid),
+        .in_sol       (1'b0),
+        .in_eol       (1'b0),
+        .in_sop       (1'b0),
+        .in_value     (pixel_data[7:0]),
+        .out_valid    (),
+        .out_sol      (),
+        .out_eol      (),
+        .out_sop      (),
+        .out_value    (coordinate_blue)
     );
 
     // ------------------------------------------------------------------------
@@ -259,7 +266,6 @@ module htp #(
         .in_high            (address_high),
         .in_fractions       (address_fractions),
         .in_rotation        (address_rotation),
-        .macro_claim        (macro_claim),
         .lattice_access     (lattice_access),
         .lattice_write      (lattice_write),
         .lattice_node       (lattice_node),
@@ -309,71 +315,75 @@ module htp #(
     logic [31:0] ink_value;
 
     tone_curve u_curve_cyan (
-        .clk       (clk),
-        .rst_n     (pixel_rst_n),
-        .scan_en   (scan_en),
-        .knots     (output_knots[0*264 +: 264]),
-        .in_valid  (mixed_valid),
-        .in_sol    (mixed_sol),
-        .in_eol    (mixed_eol),
-        .in_sop    (mixed_sop),
-        .in_value  (mixed_inks[7:0]),
-        .out_valid (ink_valid),
-        .out_sol   (ink_sol),
-        .out_eol   (ink_eol),
-        .out_sop   (ink_sop),
-        .out_value (ink_value[7:0])
+        .clk          (clk),
+        .rst_n        (pixel_rst_n),
+        .output_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .knots        (output_knots[0*264 +: 264]),
+        .in_valid     (mixed_valid),
+        .in_sol       (mixed_sol),
+        .in_eol       (mixed_eol),
+        .in_sop       (mixed_sop),
+        .in_value     (mixed_inks[7:0]),
+        .out_valid    (ink_valid),
+        .out_sol      (ink_sol),
+        .out_eol      (ink_eol),
+        .out_sop      (ink_sop),
+        .out_value    (ink_value[7:0])
     );
 
     tone_curve u_curve_magenta (
-        .clk       (clk),
-        .rst_n     (pixel_rst_n),
-        .scan_en   (scan_en),
-        .knots     (output_knots[1*264 +: 264]),
-        .in_valid  (mixed_valid),
-        .in_sol    (1'b0),
-        .in_eol    (1'b0),
-        .in_sop    (1'b0),
-        .in_value  (mixed_inks[15:8]),
-        .out_valid (),
-        .out_sol   (),
-        .out_eol   (),
-        .out_sop   (),
-        .out_value (ink_value[15:8])
+        .clk          (clk),
+        .rst_n        (pixel_rst_n),
+        .output_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .knots        (output_knots[1*264 +: 264]),
+        .in_valid     (mixed_valid),
+        .in_sol       (1'b0),
+        .in_eol       (1'b0),
+        .in_sop       (1'b0),
+        .in_value     (mixed_inks[15:8]),
+        .out_valid    (),
+        .out_sol      (),
+        .out_eol      (),
+        .out_sop      (),
+        .out_value    (ink_value[15:8])
     );
 
     tone_curve u_curve_yellow (
-        .clk       (clk),
-        .rst_n     (pixel_rst_n),
-        .scan_en   (scan_en),
-        .knots     (output_knots[2*264 +: 264]),
-        .in_valid  (mixed_valid),
-        .in_sol    (1'b0),
-        .in_eol    (1'b0),
-        .in_sop    (1'b0),
-        .in_value  (mixed_inks[23:16]),
-        .out_valid (),
-        .out_sol   (),
-        .out_eol   (),
-        .out_sop   (),
-        .out_value (ink_value[23:16])
+        .clk          (clk),
+        .rst_n        (pixel_rst_n),
+        .output_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .knots        (output_knots[2*264 +: 264]),
+        .in_valid     (mixed_valid),
+        .in_sol       (1'b0),
+        .in_eol       (1'b0),
+        .in_sop       (1'b0),
+        .in_value     (mixed_inks[23:16]),
+        .out_valid    (),
+        .out_sol      (),
+        .out_eol      (),
+        .out_sop      (),
+        .out_value    (ink_value[23:16])
     );
 
     tone_curve u_curve_black (
-        .clk       (clk),
-        .rst_n     (pixel_rst_n),
-        .scan_en   (scan_en),
-        .knots     (output_knots[3*264 +: 264]),
-        .in_valid  (mixed_valid),
-        .in_sol    (1'b0),
-        .in_eol    (1'b0),
-        .in_sop    (1'b0),
-        .in_value  (mixed_inks[31:24]),
-        .out_valid (),
-        .out_sol   (),
-        .out_eol   (),
-        .out_sop   (),
-        .out_value (ink_value[31:24])
+        .clk          (clk),
+        .rst_n        (pixel_rst_n),
+        .output_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .knots        (output_knots[3*264 +: 264]),
+        .in_valid     (mixed_valid),
+        .in_sol       (1'b0),
+        .in_eol       (1'b0),
+        .in_sop       (1'b0),
+        .in_value     (mixed_inks[31:24]),
+        .out_valid    (),
+        .out_sol      (),
+        .out_eol      (),
+        .out_sop      (),
+        .out_value    (ink_value[31:24])
     );
 
     // ------------------------------------------------------------------------
@@ -506,7 +516,7 @@ module htp #(
 
     error_buffer u_error_buffer (
         .clk             (clk),
-        .rst_n           (pixel_rst_n),
+        .rst_n           (memory_rst_n),
         .scan_en         (scan_en),
         .scan_mode       (scan_mode),
         .ink_valid       (ink_valid),
@@ -520,7 +530,7 @@ module htp #(
         .sum_partial     (lane1_sum),
         .sum_share3      (lane1_share3),
         .lane_busy       (lane1_busy),
-        .macro_claim     (macro_claim),
+        .macro_owned     (macro_owned),
         .ebuf_access     (ebuf_access),
         .ebuf_write      (ebuf_write),
         .ebuf_word       (ebuf_word),
@@ -649,6 +659,7 @@ module htp #(
     ) u_config_regs (
         .clk                (clk),
         .rst_n              (pixel_rst_n),
+        .memory_rst_n       (memory_rst_n),
         .scan_en            (scan_en),
         .request_valid      (request_valid),
         .request_read       (request_read),
@@ -664,6 +675,7 @@ module htp #(
         .marker_error       (marker_error),
         .pipe_idle          (pipe_idle),
         .macro_claim        (macro_claim),
+        .macro_owned        (macro_owned),
         .lattice_access     (lattice_access),
         .lattice_write      (lattice_write),
         .lattice_node       (lattice_node),

@@ -19,7 +19,6 @@ module lattice_banks (
     input  logic [14:0]  in_fractions,
     input  logic [1:0]   in_rotation,
 
-    input  logic         macro_claim,
     input  logic         lattice_access,
     input  logic         lattice_write,
     input  logic [11:0]  lattice_node,
@@ -45,7 +44,7 @@ module lattice_banks (
     logic [8:0] ring_address;
     logic       macro_write;
 
-    assign ring_access  = macro_claim & lattice_access;
+    assign ring_access  = lattice_access;
     assign ring_bank    = lattice_node[9:8] + lattice_node[5:4] + lattice_node[1:0];
     assign ring_high    = lattice_node[11];
     assign ring_address = {lattice_node[10:8], lattice_node[7:4], lattice_node[3:2]};

@@ -225,12 +225,10 @@ module ring_bridge (
             .gated_clk   (slot_clk)
         );
 
-        always_ff @(posedge slot_clk or negedge ring_rst_n) begin
-            if (!ring_rst_n) begin
-                entry <= '0;
-            end else begin
-                entry <= {ring_request_read, ring_request_address, ring_request_data};
-            end
+        // The slots have no reset, because the other side may still pop one
+        // while this side is in reset. The pointers carry validity.
+        always_ff @(posedge slot_clk) begin
+            entry <= {ring_request_read, ring_request_address, ring_request_data};
         end
 
         assign request_entry[slot] = entry;
@@ -338,12 +336,8 @@ module ring_bridge (
             .gated_clk   (slot_clk)
         );
 
-        always_ff @(posedge slot_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                entry <= '0;
-            end else begin
-                entry <= {pixel_response_read, pixel_response_busy, pixel_response_data};
-            end
+        always_ff @(posedge slot_clk) begin
+            entry <= {pixel_response_read, pixel_response_busy, pixel_response_data};
         end
 
         assign response_entry[slot] = entry;

@@ -93,18 +93,33 @@ module ring_node #(
     logic [7:0] in_data;
     logic       hold_valid;
     logic [7:0] hold_data;
+    logic       ring_valid_before;
+    logic       ring_idle_seen;
+    logic       ring_open;
+
+    // After a reset the node may join a packet in its middle, so bytes are
+    // taken only once an edge with ring_in_valid low has been seen. The edge
+    // before the first one out of reset counts, so ring_valid_before keeps
+    // sampling through the reset and has none.
+    always_ff @(posedge ring_clk) begin
+        ring_valid_before <= ring_in_valid;
+    end
+
+    assign ring_open = ring_idle_seen | ~ring_valid_before;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            in_valid   <= 1'b0;
-            in_data    <= '0;
-            hold_valid <= 1'b0;
-            hold_data  <= '0;
+            ring_idle_seen <= 1'b0;
+            in_valid       <= 1'b0;
+            in_data        <= '0;
+            hold_valid     <= 1'b0;
+            hold_data      <= '0;
         end else begin
-            in_valid   <= ring_in_valid;
-            in_data    <= ring_in_data;
-            hold_valid <= in_valid;
-            hold_data  <= in_data;
+            ring_idle_seen <= ring_open;
+            in_valid       <= ring_in_valid & ring_open;
+            in_data        <= ring_in_data;
+            hold_valid     <= in_valid;
+            hold_data      <= in_data;
         end
     end
 

@@ -5,6 +5,7 @@
 module tone_curve (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         output_rst_n,
     input  logic         scan_en,
 
     input  logic [263:0] knots,
@@ -37,19 +38,28 @@ module tone_curve (
             segment_sol   <= 1'b0;
             segment_eol   <= 1'b0;
             segment_sop   <= 1'b0;
-            out_valid     <= 1'b0;
-            out_sol       <= 1'b0;
-            out_eol       <= 1'b0;
-            out_sop       <= 1'b0;
         end else begin
             segment_valid <= in_valid;
             segment_sol   <= in_sol;
             segment_eol   <= in_eol;
             segment_sop   <= in_sop;
-            out_valid     <= segment_valid;
-            out_sol       <= segment_sol;
-            out_eol       <= segment_eol;
-            out_sop       <= segment_sop;
+        end
+    end
+
+    // The outputs reach macro pins, the input curves' through the lattice
+    // addresses and the cyan curve's through the error buffer's read-ahead,
+    // so they take the copy of the reset that asserts at an edge.
+    always_ff @(posedge clk or negedge output_rst_n) begin
+        if (!output_rst_n) begin
+            out_valid <= 1'b0;
+            out_sol   <= 1'b0;
+            out_eol   <= 1'b0;
+            out_sop   <= 1'b0;
+        end else begin
+            out_valid <= segment_valid;
+            out_sol   <= segment_sol;
+            out_eol   <= segment_eol;
+            out_sop   <= segment_sop;
         end
     end
 
@@ -132,8 +142,8 @@ module tone_curve (
         .gated_clk   (value_clk)
     );
 
-    always_ff @(posedge value_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge value_clk or negedge output_rst_n) begin
+        if (!output_rst_n) begin
             out_value <= '0;
         end else begin
             out_value <= interpolated[10:3];
