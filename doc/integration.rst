@@ -483,7 +483,7 @@ The six copies are instances of the same views. Each copy has its own
 pixel and dot ports, and all six share the register ring. The
 ``ring_out_*`` ports of one copy drive the ``ring_in_*`` ports of the next,
 and the host closes the ring. Each copy forwards a packet with a delay of
-two ring cycles, so a packet takes 12 ring cycles (240 ns) more to pass
+three ring cycles, so a packet takes 18 ring cycles (360 ns) more to pass
 all six.
 
 After a ring reset every copy has identifier 62 and answers only broadcast

@@ -96,8 +96,8 @@ The ring is a daisy chain of up to 62 nodes and a host. A byte is
 transferred on every ``ring_clk`` edge at which the valid signal is high.
 A packet is a run of bytes on consecutive edges, and packets are separated
 by at least one edge with the valid signal low. A node forwards every
-packet it does not consume with a delay of two ring cycles, unchanged except
-for the fields named below.
+packet it does not consume with a delay of three ring cycles, unchanged
+except for the fields named below.
 
 3.2 Packets
 -----------
@@ -131,9 +131,10 @@ Type  Name      Bytes                                      Handling by the addre
 
 A WRITE to identifier 63 is executed by every node (broadcast), and each ORs
 its status into STATUS. A READ to identifier 63 is forwarded with ADDRESS
-set. A READ carries a COUNT of 0 to 7 (1 to 8 bytes). A RESPONSE carries the
-node's own identifier, the request's address and count, the data and the
-status.
+set. A READ carries a COUNT of 0 to 7 (1 to 8 bytes), and a READ with a
+COUNT over 7 is answered with COUNT + 1 bytes of 0x00 and ADDRESS. A
+RESPONSE carries the node's own identifier, the request's address and
+count, the data and the status.
 
 The host keeps at most one READ outstanding and sends nothing else until its
 RESPONSE has returned. A node that receives a packet while it is sending a
@@ -162,6 +163,9 @@ pixel domain refuses later (spec section 4.3) sets RING_STATUS.BUSY only, so
 the host reads RING_STATUS after a broadcast load. STATUS in a RESPONSE is
 complete.
 
+A packet shorter than its four header bytes may be forwarded, taken or
+answered with ADDRESS, and the packets after it are handled normally.
+
 3.4 Enumeration
 ---------------
 
@@ -177,12 +181,18 @@ repeated at any time.
 
 A WRITE of up to 256 bytes runs at one byte per ring cycle. A READ may
 start at any byte, in the macros too, since each byte is read from its
-word. The address
-increments after each byte. A burst into the lattice or the error buffer
-must start on a word boundary (4 or 8 bytes) and hold whole words, or the
-whole packet is refused with ADDRESS. Each macro word is written when its
-last byte arrives. A burst into the register space is checked byte by byte,
-and a byte outside the map is ignored and sets ADDRESS.
+word. The address increments after each byte and wraps from 0xFFFF to
+0x0000.
+
+A burst into the lattice or the error buffer must start on a word boundary
+(4 or 8 bytes) and hold whole words, or the whole packet is refused with
+ADDRESS alone, whatever the state of the pixel domain. A burst that runs
+from the register space into the lattice, or out of the lattice or the
+error buffer, is refused whole with ADDRESS. Each macro word is written
+when its last byte arrives. A burst into the register space is checked
+byte by byte, and a byte outside the map is ignored and sets ADDRESS. A
+WRITE that ends before its COUNT is executed up to its last byte but one.
+Its last byte is taken as STATUS, and ADDRESS is set.
 
 3.6 Where requests meet
 -----------------------
@@ -195,11 +205,15 @@ Ring access to a macro while a line is open    BUSY, nothing changes
   or a pixel is in flight
 Pixel accepted on the edge that a macro        the pixel wins, the access is answered BUSY
   request is taken                               (spec section 4.3)
-Page starting within a macro burst             words already written stay, the rest is BUSY
-Configuration write in mid-line                accepted at once; each stage reads the register on
-                                               its own edge, so pixels in flight may see either
-                                               value; every pixel accepted after the write has
-                                               crossed uses the new value
+Page starting within a macro burst             words already written stay, later words are
+                                               answered BUSY while the pixel domain is busy, and
+                                               are written once it is idle again
+Configuration write in mid-line                accepted at once, and each stage reads the register
+                                               on its own edge, so pixels in flight may see either
+                                               value. Every pixel accepted 11 or more ``clk``
+                                               cycles after the ring edge that samples the data
+                                               byte uses the new value. COL_PHASE and ROW_PHASE
+                                               take effect at the next line start and page start.
 Read of a register being written               executed in ring order
 Ring write to the error buffer between lines   the next line's carried errors are not specified,
                                                since the read-ahead may hold its first words;
@@ -267,7 +281,8 @@ m    Name     Width  Default  Use
 Input curve knots reset to min(240, (15k + 1) >> 1), a straight line from 0
 to 240. Output curve knots reset to min(255, 8k). Matrix offsets reset to
 32, which cancels the constant of the threshold. Phases reset to 0, and the
-node identifier to 62. Macro contents are undefined after power-up and
+node identifier to 62. PIXEL_STATUS clears with ``rst_n``, and RING_STATUS
+with ``ring_rst_n``. Macro contents are undefined after power-up and
 survive every reset.
 
 4.4 Macro words

@@ -115,6 +115,7 @@ A ``clk`` reset alone has these effects:
   status and has no effect. A READ during which the node sees the reset is
   answered with RESET, and every byte that it had not read before the reset
   reads 0x00, even when the reset has ended before that byte is reached.
+  NODE_ID and RING_STATUS are read normally and add no RESET.
 
 A ``ring_clk`` reset alone has these effects:
 
@@ -318,13 +319,14 @@ bytes 0 to 3.
 
 Each ink has thresholds T1, T2 and T3, level values L1, L2 and L3 (L0 is
 0), a 4-bit edge gain G and an N x N matrix of 6-bit offsets, where N is the
-``MATRIX_SIZE`` parameter (4 to 8). For ink value x at column ``col`` and
-output row ``row``:
+``MATRIX_SIZE`` parameter (4 to 8). For the linearized ink x (x_in of
+section 3.7, before carried errors) at column ``col`` and output row
+``row``:
 
 .. code-block:: text
 
    mc = (col + COL_PHASE) mod N        by a counter started at COL_PHASE
-   mr = (row + ROW_PHASE) mod N
+   mr = (row + ROW_PHASE) mod N        by a counter started at ROW_PHASE
    tk = Tk + offset[mr][mc] - 32 - ((G * x) >> 4),   k = 1, 2, 3
 
 The column counter starts at COL_PHASE at each line start and the row
@@ -429,11 +431,13 @@ this test is checked again in the ``clk`` domain, in this order:
    Otherwise the request is answered BUSY and has no effect.
 
 Each macro word of a burst passes these steps anew, so a page that starts
-in the middle of a burst wins, and the rest of the burst is answered BUSY.
+in the middle of a burst wins. Later words are answered BUSY while the
+pixel domain is busy, and are written once it is idle again.
 A READ arrives as one request per byte. The bytes of one word that are
 already queued when the word's access ends are read under the same claim,
 so a pixel waiting at ingress cannot split a word. The bytes of a word that
-was refused are answered BUSY without a new claim.
+was refused are answered BUSY without a new claim. A byte answered BUSY
+reads 0x00.
 
 5. Units
 ========
