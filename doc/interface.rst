@@ -222,8 +222,13 @@ Ring write to the error buffer between lines   the next line's carried errors ar
                                                RESET; queued requests are discarded
 ``ring_rst_n`` alone                           forwarding stops, a half-received packet is dropped,
                                                queued requests are discarded, pixels keep flowing
-Request in the first ring cycle after a reset  executed normally once the crossing has cleared;
-                                               RESET while the pixel domain is still seen in reset
+Packet just after a ``ring_rst_n`` release     handled whole when its first byte is on the fourth
+                                               ring edge after the release or later. A packet
+                                               under way on the third edge, such as one under way
+                                               at the release, is dropped whole.
+Request just after an ``rst_n`` release        RESET while the pixel domain is still seen in
+                                               reset, executed normally once the crossing has
+                                               cleared
 =============================================  ====================================================
 
 4. Registers
