@@ -222,10 +222,9 @@ Ring write to the error buffer between lines   the next line's carried errors ar
                                                RESET; queued requests are discarded
 ``ring_rst_n`` alone                           forwarding stops, a half-received packet is dropped,
                                                queued requests are discarded, pixels keep flowing
-Packet just after a ``ring_rst_n`` release     handled whole when its first byte is on the fourth
+Packet just after a ``ring_rst_n`` release     handled whole when its first byte is on the third
                                                ring edge after the release or later. A packet
-                                               under way on the third edge, such as one under way
-                                               at the release, is dropped whole.
+                                               under way at the release is dropped whole.
 Request just after an ``rst_n`` release        RESET while the pixel domain is still seen in
                                                reset, executed normally once the crossing has
                                                cleared

@@ -122,10 +122,10 @@ A ``ring_clk`` reset alone has these effects:
 * ``ring_out_valid`` is low, forwarding stops and a half-received packet is
   dropped. The node identifier returns to its unassigned value.
 * The release passes the synchronizer on the first two rising ``ring_clk``
-  edges after it, and the node sees the third. A packet whose first byte is
-  on the fourth edge or later is handled whole. A packet under way on the
-  third edge, such as one under way at the release, is dropped whole up to
-  its end. It is neither parsed nor forwarded, and no identifier changes.
+  edges after it. A packet whose first byte is on the third edge or later
+  is handled whole. A packet under way at the release, whose first byte came
+  on the second edge or earlier, is dropped whole up to its end. It is
+  neither parsed nor forwarded, and no identifier changes.
 * The pixel pipeline keeps running with its configuration.
 
 Both crossing FIFOs are cleared by a reset of either domain, through the
@@ -172,7 +172,7 @@ crosses to the other side through a synchronizer.
    the acknowledging side drops its acknowledge once the request is low.
 4. A side pops again only after the other side's acknowledge is low. A side
    may push as soon as its own request has been answered, so the packets
-   that the node handles after a ring reset, from the fourth ring edge after
+   that the node handles after a ring reset, from the third ring edge after
    the release on (section 2.2), run normally.
 
 Every synchronized pointer passes one more register after its
