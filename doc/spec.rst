@@ -116,6 +116,14 @@ A ``clk`` reset alone has these effects:
   answered with RESET, and every byte that it had not read before the reset
   reads 0x00, even when the reset has ended before that byte is reached.
   NODE_ID and RING_STATUS are read normally and add no RESET.
+* The registers that drive macro pins (the macro port and write data of
+  the configuration registers, the output registers of every curve and the
+  whole error buffer) take a copy of the reset that passes two more ``clk``
+  flip-flops. It asserts on the second ``clk`` edge after ``rst_n`` falls
+  and releases two edges after the rest of the domain, so the macro pins
+  change only at ``clk`` edges. An access in progress at the assertion,
+  and a pending write of the error buffer, completes with the word and
+  address it was given.
 
 A ``ring_clk`` reset alone has these effects:
 
@@ -177,7 +185,10 @@ crosses to the other side through a synchronizer.
 
 Every synchronized pointer passes one more register after its
 synchronizer, so a pointer that jumps at a reset is never used before the
-clear request that travels beside it.
+clear request that travels beside it. The FIFO slots have no reset, since
+the reader may still pop a slot for up to two edges of its clock after the
+writer's reset has asserted. The pointers and the handshake carry
+validity.
 
 3. Pixel pipeline
 =================
@@ -436,6 +447,11 @@ this test is checked again in the ``clk`` domain, in this order:
 3. If idle, the access is made and ``rgb_ready`` stays low until it ends.
    Otherwise the request is answered BUSY and has no effect.
 
+The error buffer's read-ahead and write-behind keep running through steps
+1 and 2, and the error buffer gives its port to the ring only from the
+access to the end of the claim. A request refused in step 3 therefore
+leaves a line in flight untouched.
+
 Each macro word of a burst passes these steps anew, so a page that starts
 in the middle of a burst wins. Later words are answered BUSY while the
 pixel domain is busy, and are written once it is idle again.
@@ -477,7 +493,8 @@ htp_reset_sync         reset synchronizer with scan bypass
 --------------------
 
 Every unit in the ``clk`` domain takes ``clk``, the synchronized ``rst_n``
-and ``scan_en`` (test enable of its clock gates). Buses between units use
+(the copy of section 2.2 where a register drives a macro pin) and
+``scan_en`` (test enable of its clock gates). Buses between units use
 the names and layouts below, and every signal is driven from a flip-flop
 unless the table says otherwise.
 
@@ -494,7 +511,8 @@ Signal                  Driven by      Meaning
 ``ink_value[31:0]``     tone_curve     linearized inks, C in [7:0] to K in [31:24]
 ``ebuf_idle``           error_buffer   no write-behind pending and lane 1 empty
 ``pipe_idle``           htp            no line open, ingress empty, ``ebuf_idle`` and no pixel in flight (combinational)
-``macro_claim``         config_regs    ring owns the macros, ingress holds ``rgb_ready`` low
+``macro_claim``         config_regs    a ring request claims the macros, ingress holds ``rgb_ready`` low
+``macro_owned``         config_regs    from the access to the end of the claim, the error buffer gives its port to the ring
 ``lattice_access``      config_regs    one-cycle request, the macro latches at the edge that ends the cycle
 ``lattice_write``       config_regs    write, else read
 ``lattice_node[11:0]``  config_regs    node i in [11:8], j in [7:4], k in [3:0]

@@ -55,7 +55,7 @@ reason = "scan chains are stitched in the layout; the RTL drives scan_out low"
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through a two-stage synchronizer in its own domain"
+reason = "asserted asynchronously, released through a two-stage synchronizer in its own domain. The registers that reach macro pins take the pixel reset re-timed by two more clk flip-flops (memory_capture, memory_stable of u_pixel_reset_sync), so the macro pins change only at clk edges when rst_n asserts"
 
 [[crossing]]
 scheme = "other"
@@ -85,7 +85,7 @@ reason = "level; the clk domain reads idleness again before it touches a macro"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_bridge*request_slot*", "u_ring_bridge*response_slot*"]
-reason = "FIFO words are written before the synchronized write pointer makes them visible to the reader"
+reason = "FIFO words are written before the synchronized write pointer makes them visible to the reader. The slots have no reset, so a reset of the writing side never changes a word that the reader may still pop before it sees the clear request"
 
 # ------------------------------------------------------------------------------
 # Power
