@@ -9,14 +9,16 @@ MATRIX_SIZE ?= 4
 FLOW        := $(MAKE) -f flow/Makefile
 
 .PHONY: test cases check-model function ci-place early check-floorplan check-sources \
-        check-withdrawn reset-x synth floorplan place cts route finish adopt-stamps signoff own-checks \
+        check-withdrawn reset-x crossing-reset macro-pins \
+        synth floorplan place cts route finish adopt-stamps signoff own-checks \
         scan-shift final-withdrawn final-floorplan clock-skew clock-budget views update-views clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: check-model cases function ci-place early check-floorplan check-sources check-withdrawn reset-x
+test: check-model cases function ci-place early check-floorplan check-sources check-withdrawn reset-x \
+      crossing-reset macro-pins
 
 check-model:
 	$(PYTHON) model/check_model.py
@@ -47,6 +49,12 @@ check-withdrawn:
 
 reset-x:
 	tb/run_reset_x.sh build/reset_x
+
+crossing-reset:
+	tb/run_crossing_reset.sh build/crossing_reset
+
+macro-pins:
+	tb/run_macro_pins.sh build/macro_pins
 
 # ------------------------------------------------------------------------------
 # Physical flow
