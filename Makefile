@@ -9,7 +9,7 @@ MATRIX_SIZE ?= 4
 FLOW        := $(MAKE) -f flow/Makefile
 
 .PHONY: test cases check-model function ci-place early check-floorplan check-sources \
-        check-withdrawn reset-x crossing-reset macro-pins \
+        check-withdrawn reset-x crossing-reset macro-pins memory-reset \
         synth floorplan place cts route finish adopt-stamps signoff own-checks \
         scan-shift final-withdrawn final-floorplan clock-skew clock-budget views update-views clean
 
@@ -18,7 +18,7 @@ FLOW        := $(MAKE) -f flow/Makefile
 # ------------------------------------------------------------------------------
 
 test: check-model cases function ci-place early check-floorplan check-sources check-withdrawn reset-x \
-      crossing-reset macro-pins
+      crossing-reset macro-pins memory-reset
 
 check-model:
 	$(PYTHON) model/check_model.py
@@ -55,6 +55,11 @@ crossing-reset:
 
 macro-pins:
 	tb/run_macro_pins.sh build/macro_pins
+
+# Every register in the fan-in of a macro pin must be cleared by the copy of
+# rst_n that asserts at a clk edge.
+memory-reset:
+	$(PYTHON) scripts/check_memory_reset.py
 
 # ------------------------------------------------------------------------------
 # Physical flow

@@ -161,6 +161,18 @@ patch   = "signoff/faults/reset_valid_unknown.patch"
 command = "make reset-x"
 says    = "RESET_X FAIL: dot_valid is unknown during reset"
 
+# curve value registers cleared by the domain reset again (RTL)
+[[fault]]
+patch   = "signoff/faults/memory_reset_lost.patch"
+command = "make memory-reset"
+says    = "MEMORY_RESET FAIL"
+
+# request slots cleared by the ring reset again (RTL)
+[[fault]]
+patch   = "signoff/faults/slot_reset_restored.patch"
+command = "make crossing-reset"
+says    = "CROSSING_RESET FAIL"
+
 # lattice macro flipped at global placement
 [[fault]]
 name    = "macro_flipped"
