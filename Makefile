@@ -96,7 +96,7 @@ signoff:
 	exit $$status
 
 # The sign-off run plants a fault for each of these, which it must fail.
-own-checks: scan-shift reset-x final-withdrawn final-floorplan clock-skew clock-budget
+own-checks: scan-shift reset-x crossing-reset macro-pins memory-reset final-withdrawn final-floorplan clock-skew clock-budget
 
 scan-shift:
 	tb/run_scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
