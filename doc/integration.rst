@@ -383,16 +383,20 @@ Reset           While asserted                               After the release
                 registers back to defaults, ``rgb_ready``     edges, ingress starts on the third and
                 and ``dot_valid`` low, the ring answers       ``rgb_ready`` rises on the fourth
                 pixel-domain requests with RESET
-``ring_rst_n``  ``ring_out_valid`` low, forwarding stopped,   the copy answers only broadcast WRITEs until the
-                half-received packet dropped, node            host enumerates the ring again
-                identifier back to 62
+``ring_rst_n``  ``ring_out_valid`` low, forwarding stopped,   a packet that starts on the third ``ring_clk``
+                half-received packet dropped, node            edge or later is handled whole, one under way
+                identifier back to 62                         at the release is dropped whole, and the copy
+                                                              answers only broadcast WRITEs until the host
+                                                              enumerates the ring again
 ==============  ===========================================  ==================================================
 
 A reset of either domain clears both crossing FIFOs, and the pixel
 pipeline keeps running through a ring reset. Macro contents survive every
 reset and are undefined after power-up, so the lattice must be loaded
-before the first page. The sequences are given in the HTP specification,
-section 2.2.
+before the first page. The registers behind the macro pins take a copy of
+``rst_n`` that is re-timed to ``clk``, so an assertion at any time moves
+no macro pin between ``clk`` edges. The sequences are given in the HTP
+specification, section 2.2.
 
 With ``scan_mode`` high the synchronizers are bypassed and the ports drive
 the resets directly. During scan shift the tester holds both reset ports
