@@ -19,6 +19,8 @@ module htp_tb;
     localparam int ERROR_LIMIT     = 20;
     localparam int STALL_LENGTH    = 10;
     localparam int READY_EDGE      = 4;
+    localparam int RING_READY_EDGE = 3;
+    localparam real RING_PERIOD_NS = 20.0;
     localparam real WATCHDOG_NS    = 40.0e6;
 
     localparam logic [1:0] PACKET_ENUM     = 2'd0;
@@ -123,7 +125,7 @@ module htp_tb;
     // against the pixel clock instead of repeating one phase.
     initial begin
         #3.7;
-        forever #10.0 ring_clk = ~ring_clk;
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
     end
 
     // ------------------------------------------------------------------------
@@ -176,13 +178,16 @@ module htp_tb;
     // At a clock edge every process sees the count of edges before it, so
     // an edge is named by that count.
     int cycle              = 0;
+    real clk_rise_ns       = 0.0;
     int ring_cycle         = 0;
     int clk_release_cycle  = -100;
     int ring_release_cycle = -100;
     bit reset_checks_on    = 1'b0;
 
-    always @(posedge clk)
-        cycle <= cycle + 1;
+    always @(posedge clk) begin
+        cycle       <= cycle + 1;
+        clk_rise_ns <= $realtime;
+    end
 
     always @(posedge ring_clk)
         ring_cycle <= ring_cycle + 1;
@@ -225,6 +230,7 @@ module htp_tb;
     logic [31:0] write_mem      [MAX_WRITES];
     int          accept_cycle   [MAX_PIXELS];
     int          depart_cycle   [MAX_PIXELS];
+    logic [15:0] dots_seen      [MAX_PIXELS];
     bit          line_first     [MAX_PIXELS];
     bit          bubble_ok      [MAX_PIXELS];
     int          pixel_total    = 0;
@@ -381,6 +387,7 @@ module htp_tb;
                 else if (compare_data && observed[15:0] != expected[15:0])
                     report_error($sformatf("word %0d dots %04h, expected %04h", word_next, observed[15:0], expected[15:0]));
                 depart_cycle[word_next] = cycle;
+                dots_seen[word_next]    = observed[15:0];
                 latency = cycle - accept_cycle[word_next];
                 if (latency_check && latency > LATENCY_MAX)
                     report_error($sformatf("pixel %0d latency %0d cycles, limit %0d", word_next, latency, LATENCY_MAX));
@@ -1017,11 +1024,10 @@ module htp_tb;
             node_id            = UNASSIGNED;
         endtask
 
-        // Called at the release: the first byte goes out after the first edge
-        // and is sampled on the third, the first edge at which the node's own
-        // reset is off.
+        // Called at the release: the first byte is sampled on RING_READY_EDGE,
+        // the first edge from which the node handles a packet whole.
         task automatic wait_ring_ready();
-            @(posedge ring_clk);
+            repeat (RING_READY_EDGE - 2) @(posedge ring_clk);
         endtask
 
         // The synchronizers are clocked with the resets high first, so their
@@ -1334,11 +1340,16 @@ module htp_tb;
             write_bytes(INK_BASE, '{reg_model[INK_BASE]});
         endtask
 
-        // One single-word macro request: a lattice READ, an error buffer READ
-        // or a lattice WRITE of the word it already holds.
+        // One single-word macro request: a lattice READ, an error buffer READ,
+        // a lattice WRITE of the word it already holds or an error buffer
+        // WRITE.
         task automatic macro_request(input int kind, input int node, output octet_t status);
             octets_t data;
-            if (kind == 2) begin
+            if (kind == 3) begin
+                for (int i = 0; i < 8; i++)
+                    data.push_back(octet_t'(8'hC1 + 16 * i));
+                ring_write(node_id, ERROR_BUFFER_BASE + 16'(8 * node), data, status);
+            end else if (kind == 2) begin
                 ring_write(node_id, LATTICE_BASE + 16'(4 * node), lattice_word(node, 1'b0), status);
             end else begin
                 ring_read(node_id, (kind == 0) ? LATTICE_BASE + 16'(4 * node) : ERROR_BUFFER_BASE + 16'(8 * node),
@@ -1350,6 +1361,24 @@ module htp_tb;
                                                    node, i, data[i], lattice_image[4 * node + i]));
             end
         endtask
+
+        function automatic string macro_kind_text(input int kind);
+            case (kind)
+                0:       return "lattice READ";
+                1:       return "error buffer READ";
+                2:       return "lattice WRITE";
+                default: return "error buffer WRITE";
+            endcase
+        endfunction
+
+        // packet bytes of each request kind
+        function automatic int macro_request_length(input int kind);
+            if (kind == 2)
+                return 9;
+            if (kind == 3)
+                return 13;
+            return 5;
+        endfunction
 
         // Edge at which an idle clk domain takes a request, counted from the
         // ring edge before its send, seen as rgb_ready falling.
@@ -1384,7 +1413,7 @@ module htp_tb;
             int      start;
             string   kind_text;
             node      = 4 * (offset + 16) + kind;
-            kind_text = (kind == 0) ? "lattice READ" : (kind == 1) ? "error buffer READ" : "lattice WRITE";
+            kind_text = macro_kind_text(kind);
             refused   = 1'b0;
             @(posedge ring_clk);
             start = cycle;
@@ -1415,6 +1444,86 @@ module htp_tb;
             if (verbose)
                 $display("race %s, offset %0d: first pixel accepted at edge %0d against the request, %s",
                          kind_text, offset, accept_cycle[first] - (start + delay), refused ? "refused" : "completed");
+        endtask
+
+        // Name of the first clk edge after a time, as the cycle counter names
+        // edges.
+        function automatic int clk_edge_after(input real time_ns);
+            return cycle + int'($floor((time_ns - clk_rise_ns) / clk_period_ns));
+        endfunction
+
+        // Line A starts a page and leaves its sums in the error buffer. A
+        // macro request then reaches the idle pixel domain, and the first
+        // pixel of line B is offered a few cycles after the request's last
+        // byte, well before the clk domain can take it. The request is
+        // refused, or made if it wins, and line B must still read line A's
+        // sums and give the listed dots.
+        task automatic claim_after_line(input int kind, input int gap, input int line_a, input int line_b, input int stop,
+                                        output bit refused);
+            octet_t status;
+            octet_t ring_status;
+            int     node;
+            int     wrong;
+            int     first_wrong;
+            string  context_text;
+
+            // An error buffer WRITE goes to word 1000, past line B, so that one
+            // that is made leaves the line's carried errors as they are.
+            node         = (kind == 1) ? 5 : (kind == 3) ? 1000 : 100 + kind;
+            context_text = $sformatf("%s with the next line offered on clk edge %0d after its last byte", macro_kind_text(kind), gap + 1);
+            refused      = 1'b0;
+
+            // line A
+            run_stream(line_a, line_b);
+
+            // request and line B, whose dots are compared once it has left
+            for (int k = line_b; k < stop; k++)
+                dots_seen[k] = ~word_mem[k][15:0];
+            compare_data = 1'b0;
+            @(posedge ring_clk);
+            offer_from = 32'h7FFF_FFFF;
+            stream_start(line_b, stop);
+            fork
+                macro_request(kind, node, status);
+                begin
+                    repeat (macro_request_length(kind)) @(posedge ring_clk);
+                    offer_from = clk_edge_after($realtime + RING_PERIOD_NS) + gap;
+                end
+            join
+            wait_words(word_stop, (stop - line_b) * 4 + 4000);
+            settle(40);
+            compare_data = 1'b1;
+
+            // dots of line B
+            wrong       = 0;
+            first_wrong = -1;
+            for (int k = line_b; k < stop; k++)
+                if (dots_seen[k] != word_mem[k][15:0]) begin
+                    if (first_wrong < 0)
+                        first_wrong = k;
+                    wrong++;
+                end
+            if (wrong != 0)
+                report_error($sformatf("%s: %0d of %0d words of line B differ from the model, first word %0d (column %0d) dots %04h, expected %04h",
+                                       context_text, wrong, stop - line_b, first_wrong, first_wrong - line_b,
+                                       dots_seen[first_wrong], word_mem[first_wrong][15:0]));
+
+            // outcome
+            read_ring_status(ring_status);
+            if (ring_status != 8'h00)
+                clear_ring_status();
+            status = status | ring_status;
+            if (status != 8'h00 && status != STATUS_BUSY)
+                report_error($sformatf("%s: STATUS %02h", context_text, status));
+            refused = status == STATUS_BUSY;
+            if (refused && accept_cycle[line_b] != offer_from)
+                report_error($sformatf("%s: answered BUSY although the pixel waited %0d cycles for the access",
+                                       context_text, accept_cycle[line_b] - offer_from));
+            if (!refused && accept_cycle[line_b] == offer_from)
+                report_error($sformatf("%s: made although the pixel was accepted at its first offer", context_text));
+            if (verbose)
+                $display("claim %s, offer on edge %0d after the last byte: first pixel accepted %0d cycles late, %s", macro_kind_text(kind), gap + 1,
+                         accept_cycle[line_b] - offer_from, refused ? "refused" : "made");
         endtask
 
         // Input curve of the specification, from the configured knots.
@@ -1523,6 +1632,37 @@ module htp_tb;
             end
             check_lattice(4 * 8, 4 * 17 + 4, "after the race sweep");
 
+            // macro request between a page's first two lines, line B close behind it
+            begin
+                int line_a;
+                int line_b;
+                int line_stop;
+                line_a = pixel_total - 1;
+                while (line_a > 0 && !word_mem[line_a][18])
+                    line_a--;
+                line_b    = line_end(line_a);
+                line_stop = line_end(line_b);
+                if (!word_mem[line_a][18] || line_b - line_a < 16 || line_stop <= line_b || word_mem[line_b][18]) begin
+                    report_error($sformatf("%s must end with a page whose first line holds 16 pixels or more and has a line after it",
+                                           name));
+                    finish_run();
+                end
+                for (int kind = 0; kind < 4; kind++) begin
+                    refused = 0;
+                    done    = 0;
+                    for (int gap = 0; gap <= 4; gap++) begin
+                        claim_after_line(kind, gap, line_a, line_b, line_stop, outcome);
+                        if (outcome)
+                            refused++;
+                        else
+                            done++;
+                    end
+                    $display("busy: %s between lines %0d and %0d, %0d refused, %0d made",
+                             macro_kind_text(kind), line_a, line_b, refused, done);
+                end
+            end
+            check_lattice(100, 4, "after the requests between lines");
+
             // A page that starts inside a 256-byte lattice burst. The burst
             // writes new words to nodes the line never reads, so the dots
             // stay as listed. Words are refused from the page start until the
@@ -1591,6 +1731,141 @@ module htp_tb;
         // --------------------------------------------------------------------
         // Resets in traffic
         // --------------------------------------------------------------------
+
+        // Drives one packet around a release of ring_rst_n. Edges are
+        // numbered from the release: edge 1 is the first rising edge after
+        // it, and the reset is low from reset_edge to edge 0. Bytes that left
+        // on ring_out before the reset are discarded at the release, since a
+        // cut packet's head is forwarded before the reset stops it. The task
+        // returns with valid low for the edge after the packet, so a
+        // ring_send that follows leaves one idle edge.
+        task automatic ring_release_traffic(input octets_t packet, input int first_edge, input int reset_edge);
+            int first_number;
+            int last_edge;
+            first_number = ((first_edge < reset_edge) ? first_edge : reset_edge) - 1;
+            last_edge    = first_edge + packet.size();
+            if (last_edge < 1)
+                last_edge = 1;
+            for (int number = first_number; number < last_edge; number++) begin
+                @(posedge ring_clk);
+                if (number + 1 >= first_edge && number + 1 < first_edge + packet.size()) begin
+                    ring_in_valid <= 1'b1;
+                    ring_in_data  <= packet[number + 1 - first_edge];
+                end else begin
+                    ring_in_valid <= 1'b0;
+                    ring_in_data  <= octet_t'(random_next());
+                end
+                if (number + 1 == reset_edge)
+                    assert_ring_reset();
+                if (number == 0) begin
+                    release_ring_reset();
+                    flush_received();
+                end
+            end
+        endtask
+
+        task automatic expect_dropped(input string context_text);
+            octets_t back;
+            bit      received;
+            repeat (30) @(posedge ring_clk);
+            while (rx_lengths.size() != 0) begin
+                ring_receive(back, received);
+                report_error($sformatf("%s: a dropped packet came out on ring_out as%s", context_text, packet_text(back)));
+            end
+        endtask
+
+        // An unassigned node passes a READ for node 0 unchanged, and one
+        // that took an identifier from a packet's middle may answer it.
+        task automatic expect_unassigned(input string context_text);
+            octets_t packet;
+            octets_t back;
+            bit      received;
+            packet = packet_header(PACKET_READ, 6'd0, NODE_ID_ADDRESS, 0);
+            packet.push_back(8'h00);
+            ring_send(packet);
+            ring_receive(back, received);
+            if (!received)
+                report_error($sformatf("%s: READ for node 0 not forwarded", context_text));
+            else if (back.size() != packet.size() || back[0] != packet[0])
+                report_error($sformatf("%s: READ for node 0 came back as%s, so the node holds an identifier",
+                                       context_text, packet_text(back)));
+            else if (check_echo(packet, back, {context_text, ", READ for node 0"}) != 8'h00)
+                report_error($sformatf("%s: READ for node 0 forwarded with a STATUS", context_text));
+        endtask
+
+        // Broadcast WRITE of T2 of ink C, which an unassigned node executes.
+        function automatic octets_t threshold_write(input octet_t value);
+            octets_t packet;
+            packet = packet_header(PACKET_WRITE, BROADCAST, INK_BASE + 16'h0001, 0);
+            packet.push_back(value);
+            packet.push_back(8'h00);
+            return packet;
+        endfunction
+
+        // A packet under way when the node leaves ring_rst_n is dropped up to
+        // its end, and one whose first byte is on RING_READY_EDGE or later is
+        // handled whole.
+        task automatic ring_release_framing();
+            octets_t packet;
+            octets_t follow;
+            octets_t back;
+            bit      received;
+            string   context_text;
+
+            // first byte from two edges before the release to five after it
+            for (int first_edge = -2; first_edge <= 5; first_edge++) begin
+                octet_t value;
+                value        = octet_t'(8'h51 + first_edge + 2);
+                context_text = $sformatf("broadcast WRITE with its first byte on ring edge %0d of the release", first_edge);
+                packet       = threshold_write(value);
+                flush_received();
+                ring_release_traffic(packet, first_edge, -5);
+                if (first_edge >= RING_READY_EDGE) begin
+                    ring_receive(back, received);
+                    if (!received)
+                        report_error($sformatf("%s: not forwarded", context_text));
+                    else if (check_echo(packet, back, context_text) != 8'h00)
+                        report_error($sformatf("%s: forwarded with a STATUS", context_text));
+                    model_write(INK_BASE + 16'h0001, value);
+                end
+                expect_dropped(context_text);
+                expect_unassigned(context_text);
+                ring_enumerate(6'd0, 1);
+                check_registers(INK_BASE + 16'h0001, 1, context_text);
+                expect_ring_status(8'h00, context_text);
+            end
+
+            // Cut by the reset, with the tail on edges 1 to 18. The data bytes
+            // on edges 3 to 8 read as a broadcast WRITE of T2, and the byte
+            // written before the cut holds the knot's own value.
+            context_text = "WRITE cut by a ring reset, its tail after the release";
+            packet = packet_header(PACKET_WRITE, node_id, INPUT_CURVE_BASE + 16'h0040, 23);
+            for (int k = 0; k < 24; k++)
+                packet.push_back(~reg_model[INPUT_CURVE_BASE + 16'h0040 + 16'(k)]);
+            packet[4] = reg_model[INPUT_CURVE_BASE + 16'h0040];
+            follow = threshold_write(8'h6C);
+            foreach (follow[i])
+                packet[13 + i] = follow[i];
+            packet.push_back(8'h00);
+            flush_received();
+            ring_release_traffic(packet, -10, -5);
+
+            // next packet after one idle edge, on edge 20
+            follow = threshold_write(8'h3A);
+            ring_send(follow);
+            ring_receive(back, received);
+            if (!received)
+                report_error($sformatf("%s: the next packet was not forwarded", context_text));
+            else if (check_echo(follow, back, {context_text, ", next packet"}) != 8'h00)
+                report_error($sformatf("%s: the next packet was forwarded with a STATUS", context_text));
+            model_write(INK_BASE + 16'h0001, 8'h3A);
+            expect_dropped(context_text);
+            expect_unassigned(context_text);
+            ring_enumerate(6'd0, 1);
+            check_registers(INPUT_CURVE_BASE + 16'h0040, 24, context_text);
+            check_registers(INK_BASE + 16'h0001, 1, context_text);
+            expect_ring_status(8'h00, context_text);
+        endtask
 
         task automatic run_reset();
             octets_t packet;
@@ -1857,6 +2132,9 @@ module htp_tb;
                 if (complete == 0 || met_reset == 0)
                     report_error("READ across a clk reset: the pulses did not span the READ");
             end
+
+            // packets across a ring release
+            ring_release_framing();
         endtask
 
         // --------------------------------------------------------------------
