@@ -61,22 +61,46 @@ set block [ord::get_db_block]
 # against 300 in sign-off.
 # Nets that the patch makes or changes are timed on placement estimates,
 # the rest on the extraction.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    set source [open $::env(PATCH_SPEF).$corner r]
-    set judged $::env(PATCH_REPORT)/$::env(PATCH_TAG)_judged.spef.$corner
-    set target [open $judged w]
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> scale unit]} {
-            set line "*C_UNIT [expr {$scale * 1.03}] $unit"
-        }
-        puts $target $line
+# Nets named in skip are left out, so they keep their placement estimate.
+proc read_judged_spef {skip} {
+    set skipped [dict create]
+    foreach name $skip {
+        dict set skipped $name 1
     }
-    close $source
-    close $target
-    read_spef -corner $corner $judged
-    file delete $judged
+    foreach corner {slow fast} {
+        set source [open $::env(PATCH_SPEF).$corner r]
+        set judged $::env(PATCH_REPORT)/$::env(PATCH_TAG)_judged.spef.$corner
+        set target [open $judged w]
+        set indices [dict create]
+        set dropping 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> scale unit]} {
+                set line "*C_UNIT [expr {$scale * 1.03}] $unit"
+            } elseif {[dict size $skipped] > 0} {
+                if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]
+                        && [dict exists $skipped [string map {\\ {}} $name]]} {
+                    dict set indices "*$index" 1
+                } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+                    set dropping [dict exists $indices $index]
+                } elseif {$dropping && $line eq "*END"} {
+                    set dropping 0
+                    continue
+                }
+                if {$dropping} {
+                    continue
+                }
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        read_spef -corner $corner $judged
+        file delete $judged
+    }
 }
+
+estimate_parasitics -placement
+read_judged_spef {}
 
 # ----------------------------------------------------------------------------
 # Pins over their limits
@@ -294,37 +318,53 @@ if {!$patched} {
 
     # Clock balance edits. A pad taken out hands its loads to its input net,
     # which is routed again; new pads go next to the pin that they feed.
+    # The pads come out first, straight in the database, and the parasitics
+    # are then estimated and read again without the nets they changed,
+    # because the resizer refuses to edit after database changes that the
+    # estimator has not seen (EST-0104, patch round 1 of run r46).
     set balance_nets {}
+    set removed_nets {}
     set removed 0
     set added 0
     foreach edit $balance_edits {
+        if {[lindex $edit 0] ne "remove"} {
+            continue
+        }
         set iterm [sta::sta_to_db_pin [get_pins [lindex $edit 1]]]
         set inst [$iterm getInst]
-        if {[lindex $edit 0] eq "remove"} {
-            if {![string match *htp_clkpad* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} {
-                fail "edit takes out [$inst getName], which is no pad"
+        if {![string match *htp_clkpad* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} {
+            fail "edit takes out [$inst getName], which is no pad"
+        }
+        set in_net [$iterm getNet]
+        set out_net [clock_tree::output_net $inst]
+        foreach load [$out_net getITerms] {
+            if {[$load getInst] ne $inst} {
+                $load disconnect
+                $load connect $in_net
             }
-            set in_net [$iterm getNet]
-            set out_net [clock_tree::output_net $inst]
-            foreach load [$out_net getITerms] {
-                if {[$load getInst] ne $inst} {
-                    $load disconnect
-                    $load connect $in_net
-                }
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $out_net
-            lappend balance_nets [$in_net getName]
-            incr removed
-        } else {
-            lassign [clock_tree::iterm_xy $iterm] x y
-            set pin [get_pins [lindex $edit 1]]
-            for {set k 0} {$k < [lindex $edit 2]} {incr k} {
-                set name htp_clkpad_$::env(PATCH_TAG)_$added
-                insert_buffer -buffer_cell sg13g2_buf_2 -net [[$iterm getNet] getName] -load_pins $pin \
-                    -buffer_name $name -net_name ${name}_net -location [list [clock_tree::um $x] [clock_tree::um $y]]
-                incr added
-            }
+        }
+        lappend removed_nets [$out_net getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        lappend balance_nets [$in_net getName]
+        incr removed
+    }
+    if {$removed > 0} {
+        estimate_parasitics -placement
+        read_judged_spef [concat $balance_nets $removed_nets]
+    }
+    foreach edit $balance_edits {
+        if {[lindex $edit 0] ne "pad"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $edit 1]]]
+        lassign [clock_tree::iterm_xy $iterm] x y
+        set pin [get_pins [lindex $edit 1]]
+        for {set k 0} {$k < [lindex $edit 2]} {incr k} {
+            set name htp_clkpad_$::env(PATCH_TAG)_$added
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [[$iterm getNet] getName] -load_pins $pin \
+                -buffer_name $name -net_name ${name}_net -location [list [clock_tree::um $x] [clock_tree::um $y]]
+            incr added
         }
     }
     puts "PATCH: clock balance took out $removed pads and added $added"
