@@ -18,37 +18,40 @@ macros in the HTP memory map. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its power grid. TopMetal2 is left to the chip.
 
 Every figure in these notes names the flow run and commit that produced it.
-Release 1.3 comes from run r45, one clean-checkout ``make signoff`` of
-commit 09c31ba, which built the block from the RTL to GDS, wrote the views
-and ran sign-off (record r45). Release 1.3 changed only the clock tree,
-the flow's constraints and the ECO and patch steps, and kept the outline,
-the pins, the floorplan and the supply straps of release 1.1. Where these
-notes give run r28's or run r39's figures for those, they hold for run
-r45, whose abstract equals release 1.0's. The main figures are listed below.
+Release 1.4 comes from run r46, which built commit 311206e (the RTL of
+commit c03cc2f) from a clean clone with an empty build folder through
+``make finish``, then wrote and committed the views (``make views``,
+``make update-views``) and ran sign-off on the same build. Release 1.4
+changes the RTL (ring node, error buffer port, crossing FIFOs, reset of
+the registers behind the macro pins) and the patch step, and keeps the
+outline, the pins, the floorplan and the supply straps of release 1.1. Where these notes give run
+r28's or run r39's figures for those, they hold for run r46, whose abstract
+equals release 1.0's. The main figures are listed below.
 
 ==========================  ==============================  =====================
 Item                        Value                           Run
 ==========================  ==============================  =====================
 Outline                     1,823 x 1,216 um                r39, commit 86d4516
-Logic cells, synthesized    46,773                          r39, commit 86d4516
-Flip-flops                  6,219, all scanned              r39, commit 86d4516
-Clock gates                 96 ``sg13g2_slgcp_1``           r39, commit 86d4516
-Standard-cell area, final   850,460 um2, fill excluded      r45, commit 09c31ba
+Logic cells, synthesized    46,462                          r46, commit 311206e
+Flip-flops                  6,224, all scanned              r46, commit 311206e
+Clock gates                 96 ``sg13g2_slgcp_1``           r46, commit 311206e
+Standard-cell area, final   850,121 um2, fill excluded      r46, commit 311206e
 Macro area                  901,705 um2                     r39, commit 86d4516
-Power, workload             21.91 mW at the typical corner  r45, commit 09c31ba
-Sign-off verdict            SIGNOFF PASS (release)          r45, commit 09c31ba
+Power, workload             21.54 mW at the typical corner  r46, commit 311206e
+Sign-off verdict            SIGNOFF PASS (release)          r46, commit 311206e
 ==========================  ==============================  =====================
 
-The recording run of run r45 passed every check but the rebuilt check,
-which compares the new views with the committed ones: routing, antenna,
-DRC, LVS, IR drop, power, the clock checks, the electrical limits, and
-setup and hold at every corner in both modes (worst setup +0.270 ns at the
-slow corner, worst hold +0.053 ns at the fast corner). The release run on
-the same build passed every check (32). The skew of both clocks is
-within the budget of the HTP specification (section 8.2). The views
-committed under ``views/`` are run r45's. Release 1.2 (run r39, commit
-3dc7f70) and release 1.3's first cut (run r44, commit 55ac525) stay
-buildable from their commits.
+The recording run of run r46 passed all 31 of its checks, among them
+routing, antenna, DRC (0 markers), LVS, IR drop, power, the clock checks,
+the electrical limits, setup and hold at every corner in both modes (worst
+setup +0.115 ns at the slow corner, worst hold +0.067 ns at the fast
+corner) and the rebuilt check, which compares the new views with the
+committed ones. The release run on the same build passed all 32 checks.
+The skew of both clocks is within the budget of the HTP specification
+(section 8.2). The views committed under ``views/`` are run r46's.
+Release 1.2 (run r39, commit 3dc7f70), release 1.3's first cut (run r44,
+commit 55ac525) and release 1.3 (run r45, commit 09c31ba) stay buildable
+from their commits.
 
 2. Views
 ========
@@ -85,8 +88,8 @@ The inputs are modelled without a driving cell, and the setup and hold
 values are single numbers taken at an ideal transition on the pin.
 ``scan_en`` and ``scan_mode`` have no arcs, because functional mode holds
 them at 0, so scan shift is not in the models. VDD and VSS appear as plain
-inputs without arcs. The area attribute of the models (2,040,527 um2 in run
-r28, commit bf4c41b) is not the outline, so chip area is taken from the
+inputs without arcs. The area attribute of the models (2,034,027 um2 in run
+r46, commit 311206e) is not the outline, so chip area is taken from the
 abstract.
 
 The extraction rules hold one RC corner. Each corner's SPEF is that
@@ -175,18 +178,18 @@ at 1.2 V, from the chip's supply to any cell of the block. The drop of the
 chip's grid up to the feed points and the drop of the block from the feed
 points to its cells add, so the chip's grid may use only what the block
 leaves. Sign-off measures the block's share with ideal supplies at the feed
-points of section 4.2. The shares of run r45 are listed below.
+points of section 4.2. The shares of run r46 are listed below.
 
-=====  ================  ===========  ========================  ===================
-Rail   Block drop        Share of 3%  Left for the chip's grid  Run
-=====  ================  ===========  ========================  ===================
-VDD    0.91 mV (0.076%)  2.5%         35.1 mV (2.924%)          r45, commit 09c31ba
-VSS    1.07 mV (0.089%)  3.0%         34.9 mV (2.911%)          r45, commit 09c31ba
-=====  ================  ===========  ========================  ===================
+=====  =================  ===========  ========================  ===================
+Rail   Block drop         Share of 3%  Left for the chip's grid  Run
+=====  =================  ===========  ========================  ===================
+VDD    0.773 mV (0.064%)  2.1%         35.2 mV (2.936%)          r46, commit 311206e
+VSS    1.288 mV (0.107%)  3.6%         34.7 mV (2.893%)          r46, commit 311206e
+=====  =================  ===========  ========================  ===================
 
 The block's drop was computed from its average power over the whole
-workload run of the testbench (21.91 mW at the typical corner, 18.3 mA, in
-run r45). Pixels flow during 23% of that run, and the rest is reset,
+workload run of the testbench (21.54 mW at the typical corner, 18.0 mA, in
+run r46). Pixels flow during 23% of that run, and the rest is reset,
 enumeration and the configuration and lattice load over the ring. The drop
 during a sustained pixel stream is therefore larger and has not been
 computed, so the chip's grid should not be planned on the whole remainder.
@@ -211,7 +214,7 @@ Each clock drives one balanced tree inside the block, with clock gates
 whose test enable is ``scan_en``. Every path between the two domains passes
 a synchronizer, so the chip may derive the clocks from unrelated sources.
 
-The insertion delays of run r45 (commit 09c31ba) are listed below, in ns
+The insertion delays of run r46 (commit 311206e) are listed below, in ns
 from the clock pin to the register clock pins. The model columns are the
 shortest and longest clock tree paths of the timing models (rising edge,
 ``scripts/model_arcs.py``), with an ideal transition at the pin, and are
@@ -225,26 +228,26 @@ database at each run.
 ============  ======  =========  =========  =============  =============
 Clock         Corner  Model min  Model max  Registers min  Registers max
 ============  ======  =========  =========  =============  =============
-``clk``       slow    3.143      3.386      3.233          3.440
-``clk``       typ     1.973      2.087      2.080          2.194
-``clk``       fast    1.282      1.388      1.393          1.495
-``ring_clk``  slow    1.754      1.920      1.826          1.977
-``ring_clk``  typ     1.096      1.177      1.163          1.243
-``ring_clk``  fast    0.721      0.766      0.778          0.827
+``clk``       slow    3.157      3.408      3.242          3.497
+``clk``       typ     1.972      2.119      2.079          2.226
+``clk``       fast    1.294      1.388      1.401          1.505
+``ring_clk``  slow    1.785      1.955      1.847          2.024
+``ring_clk``  typ     1.099      1.200      1.170          1.271
+``ring_clk``  fast    0.719      0.786      0.785          0.847
 ============  ======  =========  =========  =============  =============
 
-The nine macro clock pins arrive between 3.312 and 3.380 ns at the slow
-corner, 2.098 and 2.137 ns at the typical corner and 1.419 and 1.461 ns at
-the fast corner (run r45). The spread of ``clk`` over all its registers and
-macros (0.207 ns at slow, 0.114 at typical, 0.102 at fast) is within the
+The nine macro clock pins arrive between 3.319 and 3.436 ns at the slow
+corner, 2.112 and 2.172 ns at the typical corner and 1.433 and 1.462 ns at
+the fast corner (run r46). The spread of ``clk`` over all its registers and
+macros (0.255 ns at slow, 0.147 at typical, 0.103 at fast) is within the
 specification's skew budget, against release 1.2's 0.355 / 0.234 / 0.166
 ns. A chip path between a copy's registers and another block's should
 still be timed with these arrivals rather than with one insertion delay.
-The mean insertion delay of ``clk`` is 3.452 / 2.125 / 1.384 ns at slow /
-typical / fast, and of ``ring_clk`` 1.957 / 1.196 / 0.775 ns (sign-off's
-figures of run r45), against release 1.2's 3.608 / 2.215 / 1.448 and
+The mean insertion delay of ``clk`` is 3.452 / 2.132 / 1.394 ns at slow /
+typical / fast, and of ``ring_clk`` 1.983 / 1.212 / 0.788 ns (sign-off's
+figures of run r46), against release 1.2's 3.608 / 2.215 / 1.448 and
 1.894 / 1.165 / 0.767 ns (HTP specification, section 8.1). The tree draws
-5.33 mW of the block's 21.91 mW on the workload, against 7.01 of 23.63 mW
+5.02 mW of the block's 21.54 mW on the workload, against 7.01 of 23.63 mW
 in release 1.2.
 
 6. Port timing
@@ -282,7 +285,7 @@ assertion is asynchronous.
 6.2 Boundary timing of the models
 ---------------------------------
 
-The arcs of release 1.3's timing models (run r45, commit 09c31ba) are
+The arcs of release 1.4's timing models (run r46, commit 311206e) are
 summarized below, in ns relative to the block's clock pin, with outputs at
 a 20 fF load, as ``scripts/model_arcs.py`` reads them from ``views/``.
 Setup and hold are the largest over the ports of each row, and
@@ -291,15 +294,15 @@ clock-to-output is given as the smallest and largest.
 =================  ===============  ============  ============  ============
 Ports              Arc              Slow          Typical       Fast
 =================  ===============  ============  ============  ============
-``rgb_*`` inputs   setup            -2.190        -1.356        -0.901
-``rgb_*`` inputs   hold             2.352         1.452         0.949
-``rgb_ready``      clock to output  3.86 to 3.88  2.39 to 2.41  1.58 to 1.59
-``dot_*`` outputs  clock to output  3.86 to 4.48  2.39 to 2.75  1.57 to 1.77
-``dot_ready``      setup            0.963         0.490         0.238
-``dot_ready``      hold             2.115         1.312         0.866
-``ring_in_*``      setup            -0.764        -0.467        -0.311
-``ring_in_*``      hold             0.938         0.569         0.365
-``ring_out_*``     clock to output  2.43 to 2.75  1.50 to 1.69  0.99 to 1.09
+``rgb_*`` inputs   setup            -2.222        -1.382        -0.925
+``rgb_*`` inputs   hold             2.412         1.492         0.981
+``rgb_ready``      clock to output  3.94 to 3.96  2.44 to 2.46  1.62 to 1.63
+``dot_*`` outputs  clock to output  3.88 to 4.31  2.39 to 2.64  1.58 to 1.73
+``dot_ready``      setup            1.212         0.618         0.285
+``dot_ready``      hold             2.357         1.469         0.991
+``ring_in_*``      setup            -0.648        -0.395        -0.260
+``ring_in_*``      hold             0.933         0.568         0.367
+``ring_out_*``     clock to output  2.41 to 2.61  1.49 to 1.61  0.98 to 1.05
 =================  ===============  ============  ============  ============
 
 The clock-to-output delays include the block's insertion delay, and the
@@ -311,8 +314,8 @@ clock-to-output of ``scan_out[*]`` and setup of ``rst_n`` and
 A chip that brings the clock edge to the block's clock pin at one time,
 with the port delays inside the budgets of section 6.1, leaves the margins
 below on these arcs, in ns at slow / typical / fast. The budgets count from
-the mean arrival at the registers (``clk`` 3.452 / 2.125 / 1.384 ns,
-``ring_clk`` 1.957 / 1.196 / 0.775 ns, sign-off's figures of run r45), so
+the mean arrival at the registers (``clk`` 3.452 / 2.132 / 1.394 ns,
+``ring_clk`` 1.983 / 1.212 / 0.788 ns, sign-off's figures of run r46), so
 an input arrives at the pin between that arrival and that arrival plus its
 budget, and an output must leave the pin before the next edge at the
 registers less its budget. Input setup is the period less the model's
@@ -324,18 +327,18 @@ smallest clock-to-output past the mean arrival.
 =================  ======  ==========================  =======================
 Ports              Budget  Setup margin                Hold margin
 =================  ======  ==========================  =======================
-``rgb_*`` inputs   4.4     4.046 / 4.539 / 4.825       1.100 / 0.673 / 0.435
-``dot_ready``      3.9     1.393 / 3.193 / 4.186       1.337 / 0.813 / 0.518
-``ring_in_*``      8.0     10.807 / 11.271 / 11.536    1.020 / 0.627 / 0.410
-``rgb_ready``      4.4     4.876 / 5.024 / 5.103       0.411 / 0.269 / 0.197
-``dot_*`` outputs  3.9     4.783 / 5.187 / 5.423       0.406 / 0.265 / 0.190
-``ring_out_*``     8.0     11.203 / 11.510 / 11.683    0.476 / 0.304 / 0.213
+``rgb_*`` inputs   4.4     4.078 / 4.558 / 4.839       1.040 / 0.640 / 0.413
+``dot_ready``      3.9     1.144 / 3.058 / 4.129       1.095 / 0.663 / 0.403
+``ring_in_*``      8.0     10.665 / 11.183 / 11.472    1.050 / 0.644 / 0.421
+``rgb_ready``      4.4     4.805 / 4.984 / 5.076       0.484 / 0.310 / 0.224
+``dot_*`` outputs  3.9     4.954 / 5.297 / 5.476       0.431 / 0.261 / 0.183
+``ring_out_*``     8.0     11.378 / 11.606 / 11.743    0.423 / 0.275 / 0.191
 =================  ======  ==========================  =======================
 
 Every margin is positive, so the models agree with the budgets that
 sign-off holds inside the block. The margins are printed by
-``scripts/model_arcs.py views --arrivals 3.452,2.125,1.384
-1.957,1.196,0.775``, which reads the periods and budgets from
+``scripts/model_arcs.py views --arrivals 3.452,2.132,1.394
+1.983,1.212,0.788``, which reads the periods and budgets from
 ``constraints/htp_func.sdc``; on release 1.2's models and arrivals it gave
 the hand-computed margins of that release to within 0.005 ns (the hand
 figures used the table's rounded clock-to-output). They were not checked
@@ -415,7 +418,7 @@ func    0            0              clocks at their functional periods
 shift   1            1              both clocks at 40 ns, both reset ports held high
 ======  ===========  =============  =================================================
 
-The chains of run r28 (commit bf4c41b) are listed below, from its scan
+The chains of run r46 (commit 311206e) are listed below, from its scan
 report. A shift passes from ``scan_in[i]`` to ``scan_out[i]`` in exactly as
 many edges of the chain's clock as the chain has registers, without
 inversion. ``make scan-shift`` flushed a pattern through all eight chains
@@ -425,9 +428,8 @@ with chain 0 cut.
 =========  ============  =========  ==================================
 Chain      Clock         Registers  Ports
 =========  ============  =========  ==================================
-0 to 3     ``clk``       820        ``scan_in[i]``, ``scan_out[i]``
-4 to 6     ``clk``       819        ``scan_in[i]``, ``scan_out[i]``
-7          ``ring_clk``  482        ``scan_in[7]``, ``scan_out[7]``
+0 to 6     ``clk``       820        ``scan_in[i]``, ``scan_out[i]``
+7          ``ring_clk``  484        ``scan_in[7]``, ``scan_out[7]``
 =========  ============  =========  ==================================
 
 The last register of each chain drives its ``scan_out`` through a buffer,
@@ -452,26 +454,25 @@ lattice macros fill the west of the core above a 259 um band of cells, and
 the error buffer sits in its north-east corner. Their places are given in
 the HTP memory map, section 2. Every two macros stand at least 7.56 um
 apart, so the kit's spacing rules hold between the SRAM layouts, and the
-kit's decks found no marker in or between them (runs r34, r39, r44 and
-r45). Their halos lie inside the core and ask
-nothing of the chip.
+kit's decks found no marker in or between them (runs r34, r39, r44, r45
+and r46). Their halos lie inside the core and ask nothing of the chip.
 
 The routed block also uses the margin between core and die edge. The least
-distances from each die edge in run r45 (commit 09c31ba) are listed below.
+distances from each die edge in run r46 (commit 311206e) are listed below.
 The wire column was measured by ``scripts/edge_clearance.tcl`` on the final
 database and counts the wire segments and via enclosures of every signal
 net on Metal2 to Metal5, apart from the nets that join a block pin. The GDS
 column was measured by ``scripts/edge_clearance.py`` on the GDS of the same
 run, over Metal1, NWell, Activ and GatPoly of the whole hierarchy.
 
-=====  ==========  ======  ======================================  ================
-Edge   Wire (um)   Layer   Net                                     GDS (um)
-=====  ==========  ======  ======================================  ================
-South   3.215      Metal4  ``u_tetra_interp/net8681``              22.460 (Metal1)
-East   18.055      Metal3  ``net1245``                             19.830 (NWell)
-West    2.255      Metal3  ``coordinate_red[6]``                   19.920 (NWell)
-North  15.915      Metal2  ``u_ring_node/net8312``                 21.300 (Metal1)
-=====  ==========  ======  ======================================  ================
+=====  ==========  ======  ==========================================  ================
+Edge   Wire (um)   Layer   Net                                         GDS (um)
+=====  ==========  ======  ==========================================  ================
+South   4.055      Metal4  ``u_curve_red/net8890``                     22.460 (Metal1)
+East   10.375      Metal5  ``u_egress/htp_clkpad_eco_1_137_net8730``   19.830 (NWell)
+West    1.295      Metal5  ``scan_enable_0_2_6``                       19.920 (NWell)
+North  16.755      Metal4  ``net8558``                                 21.300 (Metal1)
+=====  ==========  ======  ==========================================  ================
 
 The abstract carries no antenna values, so the chip's router cannot judge
 the antenna ratio of a net that joins a block pin. The chip must protect
@@ -502,12 +503,12 @@ the matrix size, so every copy continues its neighbour's matrix with a
 column phase of 0.
 
 The ring between two copies is a path from one copy's ``ring_out_*`` to the
-next copy's ``ring_in_*``. With release 1.3's models (run r45, commit
-09c31ba, section 6.2) at a 20 fF load it takes at most 2.75 ns of
-clock-to-output and -0.764 ns of setup at the slow corner, which leaves
-18.01 ns of the 20 ns period for the wire and the clock skew between the
-copies. At the fast corner the shortest clock-to-output (0.99 ns) exceeds
-the hold (0.365 ns) by 0.63 ns, which bounds how much later ``ring_clk``
+next copy's ``ring_in_*``. With release 1.4's models (run r46, commit
+311206e, section 6.2) at a 20 fF load it takes at most 2.61 ns of
+clock-to-output and -0.648 ns of setup at the slow corner, which leaves
+18.04 ns of the 20 ns period for the wire and the clock skew between the
+copies. At the fast corner the shortest clock-to-output (0.98 ns) exceeds
+the hold (0.367 ns) by 0.61 ns, which bounds how much later ``ring_clk``
 may reach the receiving copy than the sending one, before the chip's hold
 uncertainty.
 
@@ -559,6 +560,6 @@ item stays open until it is.
   the ring timing between copies rests on the model figures of section
   10.1 without chip wires.
 * Gate-level simulation with delays. The testbench ran on the final
-  netlist of run r25 without cell or wire delays, and no simulation with
+  netlist of run r46 without cell or wire delays, and no simulation with
   extracted delays has been run.
 * Antenna ratios of nets that join a block pin at the chip.
