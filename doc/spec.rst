@@ -1001,7 +1001,12 @@ lengthened by new pads in front of that load, and it is left as it is
 unless its error falls by a tenth of a window. The target is the quantile
 of the sinks' arrivals that leaves the narrowest spread, then the fewest
 pads. A pad taken out hands its loads to its input net, which is routed
-again with the new pads' nets. A tree within the window at both corners
+again with the new pads' nets. Every pad is taken out before any is added,
+and the parasitics are then estimated from placement and the extraction is
+read again without the nets that the removals changed, because the
+resizer that adds pads refuses to start while database edits that the
+estimator has not seen are pending (EST-0104, record r46). A tree within
+the window at both corners
 gets no edit, and ``ring_clk``, within its budget, is left as it is.
 
 The prediction is rough, so a round's result is read on the next round's

@@ -12,7 +12,7 @@ failed ones too. Slacks are at the slow corner (setup) and the fast corner
 flow's timing repair: with placement parasitics and ideal clocks up to run
 r09, with the tree and global-route parasitics in runs r10 to r12, r20, r21,
 r23 and r33, and extracted by sign-off in runs r14, r18, r22, r25, r26, r28,
-r30, r32, r34, r35, r38, r39, r43 to r45 and t45. Overflow
+r30, r32, r34, r35, r38, r39, r43 to r46 and t45. Overflow
 is the global route of the placed design. Area is the placed standard-cell
 area, buffers and repair included. The DRC column gives the router's violations.
 
@@ -64,6 +64,7 @@ r43    64b328d  clean make signoff   -0.490    -3.258    +0.036     0         0 
 r44    8844b06  patch and sign-off   +0.247    0.000     +0.033     0         0        850,046
 t45    09c31ba  patch, on r44's ECO  +0.270    0.000     +0.053     0         0        not read
 r45    09c31ba  clean make signoff   +0.270    0.000     +0.053     0         0        850,460
+r46    311206e  flow and sign-off    +0.115    0.000     +0.067     0         0        850,121
 =====  =======  ===================  ========  ========  =========  ========  =======  ==========
 
 Runs r01 and r02 give synthesized areas with buffers aside (r02 at size 4).
@@ -145,4 +146,7 @@ the kept routes, on a copy of run r44's build up to its ECO rounds; its
 slacks are sign-off's on the trial's final database, from a partial
 sign-off run (timing, clocks, electrical and power). Run r45 is the
 clean-checkout ``make signoff`` of commit 09c31ba and release 1.3's closing
-run (record r45).
+run (record r45). Run r46 is the first layout of commit c03cc2f's RTL: a
+clean-checkout ``make finish`` whose patch step stopped on EST-0104 and was
+remade at commit 311206e in the same build, then the views and a recording
+``make signoff`` there; it is release 1.4's closing run (record r46).
